@@ -41,9 +41,10 @@ REPORT_INPUTS = $(RESULTS)/3_place.odb constraints/sense_func.sdc constraints/se
   flow/report_place.tcl flow/fastroute.tcl
 CTS_INPUTS = $(RESULTS)/3_place.odb flow/config.mk constraints/sense_func.sdc flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_INPUTS = $(RESULTS)/4_cts.odb flow/config.mk flow/fastroute.tcl
+ECO_INPUTS = $(RESULTS)/5_4_route_pre_eco.odb flow/config.mk flow/eco.tcl
 FINAL_INPUTS = $(RESULTS)/5_route.odb flow/config.mk
 
-.PHONY: all synth floorplan place cts route final signoff check-floorplan ci-place signoff-early clean FORCE
+.PHONY: all synth floorplan place cts route eco final signoff check-floorplan ci-place signoff-early clean FORCE
 all: place
 
 # A stage runs again when the content of its inputs changes. Each hash file is rewritten only
@@ -61,13 +62,15 @@ $(eval $(call content_hash,place,$(STAMPS)/floorplan,$(PLACE_INPUTS),$(FLOW_ARGS
 $(eval $(call content_hash,report,$(STAMPS)/place,$(REPORT_INPUTS),))
 $(eval $(call content_hash,cts,$(STAMPS)/place,$(CTS_INPUTS),$(FLOW_ARGS)))
 $(eval $(call content_hash,route,$(STAMPS)/cts,$(ROUTE_INPUTS),$(FLOW_ARGS)))
-$(eval $(call content_hash,final,$(STAMPS)/route,$(FINAL_INPUTS),$(FLOW_ARGS)))
+$(eval $(call content_hash,eco,$(STAMPS)/route,$(ECO_INPUTS),$(FLOW_ARGS)))
+$(eval $(call content_hash,final,$(STAMPS)/eco,$(FINAL_INPUTS),$(FLOW_ARGS)))
 
 synth: $(STAMPS)/synth
 floorplan: $(STAMPS)/floorplan
 place: $(STAMPS)/report
 cts: $(STAMPS)/cts
 route: $(STAMPS)/route
+eco: $(STAMPS)/eco
 final: $(STAMPS)/final
 
 $(STAMPS)/synth: $(STAMPS)/synth.hash
@@ -102,6 +105,13 @@ $(STAMPS)/cts: $(STAMPS)/cts.hash
 $(STAMPS)/route: $(STAMPS)/route.hash
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) do-route
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_route_pre_eco.odb
+	touch $@
+
+# the timing ECO on the routed database (flow/eco.tcl) writes 5_route.odb again
+$(STAMPS)/eco: $(STAMPS)/eco.hash
+	rm -f $(RESULTS)/6_*
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 
 # the GDS is streamed from the DEF in the results folder, where the generated .lyt finds its LEFs

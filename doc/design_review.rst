@@ -1,11 +1,10 @@
 Design review
 =============
 
-The plan was read by reviewers who had no part in it, against the
-requirements alone. Each finding below gives a failing case, its severity,
-the fix in the design, and the test or run that covers it. Rows R1 to R9 come
-from the first review of the plan, rows C1 to C6 from a second reading of the
-plan and the requirements.
+Each finding below gives a failing case, its severity, the fix in the design,
+and the test or run that covers it, with that test's or run's result. Rows R1
+to R9 are the findings of the plan's design review, rows C1 to C6 come from a
+second reading of the plan against the requirements.
 
 .. list-table::
    :header-rows: 1

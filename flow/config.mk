@@ -65,12 +65,19 @@ export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL = $(SENSE_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SENSE_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# no repair runs at global route (below), so the tree's repair keeps margin for routed wires
+export HOLD_SLACK_MARGIN = 0.1
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(SENSE_FLOW)/fastroute.tcl
-# Repair at global route once removed a buffer and then stopped in its incremental reroute
-# (DRT-9419), so buffers are kept. Without that repair, long nets left setup at -5.8 ns.
+# The flow's repair at global route stopped in its incremental reroute in every run (DRT-9419 on a
+# resized cell, with and without buffer removal), so it is skipped: the tree's repair keeps margin
+# (post_cts.tcl, and the slew, capacitance and hold margins above), and what routing leaves goes to
+# the scripted ECO on the routed database. The -5.8 ns at global route without repair came from
+# nets routed round the old two-wide aliased island (flow/macros.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_BUFFER_REMOVAL = 1
 # plain fill only, because the decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

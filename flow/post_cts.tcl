@@ -195,8 +195,8 @@ foreach sram $srams {
     [slow_arrival $name/A_CLK] [expr {$mean - [slow_arrival $name/A_CLK]}] $mean [[[$sram findITerm A_CLK] getNet] getName]]
 }
 
-# setup reads about 0.6 ns worse at global route, and repair there is slow, so some margin is kept
-repair_timing_helper -setup_margin 0.2
+# setup reads about 0.6 ns worse at global route, where no repair runs, so margin is kept
+repair_timing_helper -setup_margin 0.3
 detailed_placement
 check_placement -verbose
 

@@ -7,6 +7,13 @@ foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} { $inst setDoNotTouch 0 }
 }
 
+# The flow's tie repair ran while they were dont_touch, so one tie-high cell still drove the resets
+# of all 17 of them, over the kit's fanout limit of 8. Each load gets its own tie again.
+foreach {cell port} [concat $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
+  set lib [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
+  repair_tie_fanout -separation $::env(TIE_SEPARATION) $lib/$cell/$port
+}
+
 scan_replace
 
 set plain 0
