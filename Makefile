@@ -147,13 +147,15 @@ feeds: $(STAMPS)/floorplan
 	  $(OPENROAD) scripts/power_feeds.tcl
 
 # a clean build to GDS in the folder that signoff/sense.toml names, then sign-off and the own checks
+# RECORD=1 writes the run's main figures to runs/signoff.csv, for the record check of later runs
 SIGNOFF_BUILD = build/route
 SIGNOFF_OUT = build/signoff
 signoff:
 	rm -rf $(SIGNOFF_BUILD)
 	$(MAKE) --no-print-directory final BUILD=$(SIGNOFF_BUILD) NUM_CORES=8
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j 8
-	$(MAKE) --no-print-directory own-checks FINAL=1 CHECK_DESIGN=$(SIGNOFF_BUILD)/results/ihp-sg13g2/$(TOP)/base/6_final.odb
+	@status=0; signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j 8 $(if $(RECORD),--record) || status=1; \
+	$(MAKE) --no-print-directory own-checks FINAL=1 CHECK_DESIGN=$(SIGNOFF_BUILD)/results/ihp-sg13g2/$(TOP)/base/6_final.odb || status=1; \
+	exit $$status
 
 signoff-early: $(STAMPS)/place
 	signoff run signoff/$(TOP).toml --early $(RESULTS)/3_place.odb
