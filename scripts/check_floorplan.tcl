@@ -324,6 +324,8 @@ set respin {
 }
 set found {}
 foreach inst [[ord::get_db_block] getInsts] {
+  # each tie cell of a register's reset carries that register's name
+  if {![[$inst getMaster] isSequential]} continue
   regsub {(\\?\[[0-9]+\\?\])?\$_.*$} [$inst getName] {} base
   if {[dict exists $respin $base]} { dict incr found $base }
 }
