@@ -157,6 +157,12 @@ signoff:
 	$(MAKE) --no-print-directory own-checks FINAL=1 CHECK_DESIGN=$(SIGNOFF_BUILD)/results/ihp-sg13g2/$(TOP)/base/6_final.odb || status=1; \
 	exit $$status
 
+# doc/layout.png, the picture of the final GDS that the README shows
+.PHONY: picture
+picture:
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(SIGNOFF_BUILD)/results/ihp-sg13g2/$(TOP)/base/6_final.gds \
+	  -rd lyp=$(KIT)/sg13g2.lyp -rd png=doc/layout.png
+
 signoff-early: $(STAMPS)/place
 	signoff run signoff/$(TOP).toml --early $(RESULTS)/3_place.odb
 

@@ -549,10 +549,19 @@ sensitivity banks 0 to 3 from the west (R0) and the whitening macro at the
 east end, with the ring and clock pins in the gap between them. The south row
 holds banks 4 to 7 (MX) and the reorder macro at the east end, next to the
 output pins, with the scan pins in the gap. Macros in a row are 4.8 um apart,
-which leaves room for the strap vias. The four aliased banks stand back to
-back in an island 240 um east of the west edge, 0 and 1 facing north and 2
-and 3 facing south, so that the loader band at the input pins lies west of
-them and each pair feeds its own band.
+which leaves room for the strap vias. The four aliased banks stand in one
+column 240 um east of the west edge, so that the loader band at the input pins
+lies west of them: bank 0 (MX, pins north) back to back over bank 2 (R0, pins
+south), a 140 um channel, then bank 1 (MX, pins north) back to back over
+bank 3 (R0, pins south). The first layout runs set the two pairs side by
+side, a wall 1,574 um wide across the middle band that no signal can cross
+north to south, since Metal1 to Metal4 are blocked over a macro and Metal5
+runs east and west only. Global route then took nets and the clock tree's
+balancing buffers round the wall (setup -5.8 ns and hold -0.78 ns at global
+route). In one column the wall is 784 um wide. The channel holds the capture
+registers of banks 2 and 1, and all their signals leave it at its two ends on
+Metal3 and Metal5: at 100 um its mouths overflowed global route by 6, at
+140 um nothing overflows (``runs/runs.rst``).
 
 The power grid has Metal1 rails on the rows and TopMetal1 straps (2.4 um
 every 50.4 um) running north and south, which carry the block's supply pins.
@@ -562,6 +571,40 @@ via stacks to TopMetal1. TopMetal2 belongs to the chip and carries nothing in
 the block. The TopMetal1 pitch sets the static drop, which grows as the
 square of the pitch: 41 mV at 100.8 um and 21 mV at 50.4 um in a placed
 estimate with a uniform activity.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit db86bde, the last change to ``rtl/`` (the
+conjugation of the Gram matrix's off-diagonal parts moved into the gather's
+rounding adder, for placed timing). Freeze is declared at commit 7937f06,
+whose first full layout pass runs on it unchanged. A later RTL change needs a
+reason from a report, a review finding or a failing test, named in its
+commit.
+
+The outline that the frozen RTL gives at 52% starting utilization and an
+aspect of about 2:1, from the floorplan of ``make check-floorplan`` on the
+build of commit 7937f06 (``build/route``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+     - area (mm2)
+   * - core
+     - 2819.04
+     - 1409.94
+     - 3.975
+   * - die
+     - 2838.24
+     - 1432.62
+     - 4.066
+
+The core's aspect is 1.999 and its starting utilization 51.8% (standard cells
+843,959 um2, spare clusters 30,286 um2, macros 1,183,382 um2), against 52.0%
+when the outline was sized.
 
 Respin readiness
 ----------------

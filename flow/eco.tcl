@@ -23,25 +23,18 @@ proc misses {} {
   set hold [sta::worst_slack_cmd min]
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
-  set fanout [sta::max_fanout_violation_count]
+  # sta::max_fanout_violation_count stopped this session with a segmentation fault after
+  # read_spef, so the loads are counted in the database against the SDC's limit of 8
+  set fanout 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    if {$loads > 8} { incr fanout }
+  }
   utl::info FLW 980 [format "setup %.3f ns, hold %.3f ns, %d slew, %d capacitance, %d fanout misses" \
     [expr {$setup * 1e9}] [expr {$hold * 1e9}] $slew $cap $fanout]
   return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0 || $fanout > 0}]
-}
-
-# nets whose pins moved or changed, found by comparing each net's pin list and positions
-proc net_signatures {block} {
-  set signatures {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
 }
 
 extract $spef
@@ -51,37 +44,44 @@ while {[misses] && $round < $rounds} {
   incr round
   utl::info FLW 982 "ECO round $round"
   remove_fillers
-  set before [net_signatures $block]
   set old_insts {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} { lappend old_insts [$inst getName] }
+    if {[$inst getPlacementStatus] eq "PLACED"} { dict set old_insts [$inst getName] [[$inst getMaster] getName] }
   }
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
-  # only new and resized cells move in legalization
+  # only new and resized cells move in legalization (locking the resized ones as well left 12
+  # overlaps in a trial run)
   set locked {}
-  foreach name $old_insts {
+  dict for {name master} $old_insts {
     set inst [$block findInst $name]
-    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
-  set after [net_signatures $block]
-  set changed 0
-  foreach name [dict keys $after] {
-    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    incr changed
-  }
-  utl::info FLW 983 "$changed nets changed in round $round"
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  # The router cannot read back some of its own wires at macro and port pins (DRT-1010,
+  # non-orthogonal wire), so every signal wire goes and the design is routed again on the
+  # updated global route.
+  set wires 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr wires
+  }
+  utl::info FLW 983 "$wires signal wires taken out for the reroute"
+  set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+  detailed_route {*}$drt_args
+  for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
+    repair_antennas
+    detailed_route {*}$drt_args
+  }
   filler_placement $::env(FILL_CELLS)
   global_connect
   extract $spef

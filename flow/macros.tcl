@@ -65,24 +65,26 @@ foreach inst [lrange $sens_banks 4 7] {
 set inst [lindex $reorder 0]
 place_on_grid $inst [expr {$core_right - [macro_width $inst]}] $core_bottom MX
 
-# west island, one column: bank 0 (MX) back to back over bank 2 (R0), a channel, then bank 1 (MX)
-# back to back over bank 3 (R0). Side by side the two pairs made a wall 1574 um wide across the
-# middle band, which no signal can cross north to south below Metal5 (east-west only): global
-# route then took nets and the clock's balancing buffers round it (0.26 pF for a 0.07 pF estimate).
-# One column leaves 784 um. The channel holds the capture registers of banks 2 and 1, whose pin
-# edges face each other across it, and every signal of those two banks leaves it on Metal3 and
-# Metal5 at its ends: at 100 um its mouths overflowed global route by 6.
+# west island, one column, every pin edge facing a channel: bank 0 (R0, pins south), channel A,
+# bank 2 (MX, pins north) back to back over bank 1 (R0, pins south), channel B, bank 3 (MX, pins
+# north). Both channels open west onto the loader band and east onto the gather.
+# Side by side, the pairs made a wall 1574 um wide across the middle band, which no signal can
+# cross north to south below Metal5 (east-west only): global route took nets and the clock's
+# balancing buffers round it (0.26 pF for a 0.07 pF estimate). With banks 0 and 3 facing the
+# bands outside the island, the placer still put their drivers and capture registers in the one
+# channel, and the routed nets went round the macros: 220 of 242 slew and capacitance misses
+# after extraction were on those banks' pins. Each channel serves two banks; at 100 um the
+# mouths of such a channel overflowed global route by 6, at 140 um nothing overflowed.
 # the loader band west of it is sized for the loader and the aliased capture registers
 set loader_band 240.0
 set island_channel 140.0
 set island_middle [expr {($core_bottom + $core_top) / 2}]
 set x [expr {$core_left + $loader_band}]
 set h [macro_height [lindex $alias_banks 0]]
-set y [expr {$island_middle + $island_channel / 2 + $h}]
-foreach {top_inst bottom_inst} [list [lindex $alias_banks 0] [lindex $alias_banks 2] [lindex $alias_banks 1] [lindex $alias_banks 3]] {
-  place_on_grid $top_inst $x $y MX
-  place_on_grid $bottom_inst $x [expr {$y - $h}] R0
-  set y [expr {$y - 2 * $h - $island_channel}]
-}
+set y [expr {$island_middle + $h + $island_channel}]
+place_on_grid [lindex $alias_banks 0] $x $y R0
+place_on_grid [lindex $alias_banks 2] $x [expr {$island_middle}] MX
+place_on_grid [lindex $alias_banks 1] $x [expr {$island_middle - $h}] R0
+place_on_grid [lindex $alias_banks 3] $x [expr {$island_middle - 2 * $h - $island_channel}] MX
 
 foreach inst [concat $sens_banks $alias_banks $whiten $reorder] { $inst setPlacementStatus FIRM }

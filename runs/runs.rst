@@ -73,12 +73,41 @@ parasitics after it. Area is the standard-cell area without fill.
      -
      - 1,071,800
    * - same, the flow's repair with buffers kept
-     - started at the end of the session, not finished
+     - 5_1_grt, stopped in hold repair (DRT-9419)
+     - +0.004 (from -0.601)
+     - 0.0
+     - -0.390 (from -0.776)
+     - 0
      -
      -
      -
+   * - aliased banks in one column, 100 um channel, no repair at global
+       route, margins at the tree (commit 7937f06 before the channel change)
+     - 5_1_grt, stopped with 6 overflow at the channel's mouths
+     - +0.292 after the tree's repair (0.3 ns margin)
+     - 0.0
+     - repaired at the tree (1,546 endpoints, 763 buffers)
+     - 6
      -
      -
+     -
+   * - same, 140 um channel (commit 7937f06)
+     - 5_route, detailed route clean
+     - -0.54 at global route; -1.271 extracted
+     - -1.53 at global route
+     - -0.47 at global route; -0.100 extracted
+     - 0
+     - 0 (13,910 in the first pass), antennas 0
+     - 66,835
+     - 1,057,550
+   * - same, ECO stage, two rounds (flow/eco.tcl of commit 7937f06 with the
+       fanout count and reroute changes)
+     - 5_route, stopped at its placement check (12 overlaps)
+     - -0.064 extracted
+     -
+     - +0.029 extracted
+     -
+     - 0 after each reroute
      -
      -
 
@@ -110,3 +139,49 @@ between registers behind different clock gates. The tree builder balances
 the gated trees coarsely, and the launch and capture latencies of such a
 pair differ by 0.3 ns at the fast corner. Hold repair stopped with RSZ-0064 on
 the worst of them (``u_gather.whitened[61]``, -0.390 ns).
+
+Session of 25 December, from commit b20e055
+-------------------------------------------
+
+The -5.80 ns at global route came from the floorplan, not from the repair.
+The four aliased banks stood as two back-to-back pairs side by side, a wall
+1,574 um wide across the middle band. Metal1 to Metal4 are blocked over a
+macro and Metal5 runs east and west only, so every net and every clock
+balancing buffer chain that crossed the middle band went round the wall. On
+the tree's database the worst hold path had three delay buffers whose nets
+read 0.07 pF at placement and 0.26 to 0.34 pF at global route, 0.6 ns of
+extra latency on one side of a scan pair. The banks now stand in one column
+(``flow/macros.tcl``), 784 um wide.
+
+With a 100 um channel between the two pairs, global route overflowed by 6
+at the channel's two mouths, where both banks' signals leave it on Metal3
+and Metal5; at 140 um there was no overflow. Global route then read setup
+-0.54 ns on 8 endpoints, hold -0.47 ns on 60 (SRAM inputs), 151 slew and 40
+capacitance misses, without any repair there. Detailed routing finished
+clean in 20 minutes (13,910 violations after the first pass, 0 after the
+seventh), with no antenna violation.
+
+Extraction of that routed database read setup -1.271 ns, hold -0.100 ns,
+202 slew, 40 capacitance and 8 fanout misses. Of the 242 slew and
+capacitance misses 220 were on pins of aliased banks 0 and 3, whose pin
+edges faced the bands outside the island while the placer had put their
+drivers and capture registers in the channel between the pairs: those nets
+went round the macros (2.02 ns slew on a 0.6 ns SRAM pin limit, 0.26 pF on a
+0.06 pF SRAM output). The worst setup path ran from the gather to a lane
+through cells placed south of the island, in the channel and north of it,
+each net crossing a macro (0.15 pF extracted against 0.05 pF estimated). The
+island now has two channels and every bank faces one.
+
+The ECO stage (``flow/eco.tcl``) repaired on the extracted parasitics and
+rerouted. The router could not read back some of its own wires at macro and
+port pins (DRT-1010, non-orthogonal wire), so each round takes out every
+signal wire and routes again on the updated global route (about 15 minutes).
+``sta::max_fanout_violation_count`` stopped with a segmentation fault after
+``read_spef``, so the ECO counts fanout in the database. Two rounds took
+setup from -1.271 to -0.064 ns and hold from -0.100 to +0.029 ns, but slew
+and capacitance only from 202 and 40 to 179 and 38: repair_design sees the
+extracted wire of a long net but estimates the new pieces with no wire at
+all (EST-0027), so it upsizes drivers where the far end needs a buffer. The
+run stopped at the final placement check: the ECO had locked the cells that
+repair resized as well, and 12 of them overlapped their neighbours. Only
+unchanged cells are locked now.
