@@ -48,7 +48,7 @@ set clusters {}
 foreach inst [$block getInsts] {
   if {![string match spare_*_flop_* [$inst getName]]} continue
   regexp {^(spare_\d+)_} [$inst getName] -> prefix
-  set tie [$block findNet ${prefix}_tie_0]
+  set tie [$block findNet ${prefix}_tielo_0]
   set pin [$inst findITerm CLK]
   dict set clusters $prefix 1
   $pin disconnect

@@ -145,7 +145,9 @@ foreach site $sites {
   set group 0
   foreach pins $tie_groups {
     set tie [odb::dbInst_create $block $tie_master "${prefix}_tie_$group"]
-    set net [odb::dbNet_create $block "${prefix}_tie_$group"]
+    # the net takes another name than its tie cell: Yosys cannot read a netlist in which a wire
+    # and a cell share a name, and sign-off's netlist checks stopped on that
+    set net [odb::dbNet_create $block "${prefix}_tielo_$group"]
     [$tie findITerm L_LO] connect $net
     foreach {role pin} $pins { [[dict get $cells $role] findITerm $pin] connect $net }
     $net setDoNotTouch 1
