@@ -7,15 +7,21 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_route_pre_eco.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-set spef $::env(RESULTS_DIR)/5_4_eco.spef
+set spef $::env(RESULTS_DIR)/5_4_eco
 set rounds [expr {[info exists ::env(SENSE_ECO_ROUNDS)] ? $::env(SENSE_ECO_ROUNDS) : 2}]
 set hold_margin 0.03
 
 define_process_corner -ext_model_index 0 X
+# The kit's extraction rules are nominal only. Sign-off takes the slow corner's capacitance
+# 1.12 times and the fast corner's 0.88 times the nominal, and so does the ECO.
 proc extract {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef $spef
+  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+  write_spef $spef.slow.spef
+  adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+  write_spef $spef.fast.spef
+  read_spef -corner slow $spef.slow.spef
+  read_spef -corner fast $spef.fast.spef
 }
 
 proc misses {} {
