@@ -30,3 +30,42 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 [power]
 workload = "test=workload_r4"
 mode = "func"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the ring domain to the core domain (flow/scan_stitch.tcl)"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2"]
+modes = ["func"]
+reason = "ring reset, asserted at once and released through two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1"]
+modes = ["func"]
+reason = "core reset, sampled on both assertion and release so that the core enters and leaves reset on a clock edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cfg_ack", "u_regs.status_req", "u_regs.whiten_ack", "u_regs.fetch_request", "u_ring.cfg_req", "u_ring.status_ack", "u_ring.whiten_req"]
+reason = "four-phase handshake requests and acknowledges, and the level configuration request, each through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.cfg_hold", "u_ring.clear_pivot_fault"]
+reason = "configuration transfer, held from before the request until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.whiten_data"]
+reason = "whitening write, held from before the request until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.status_data"]
+reason = "status snapshot, held from before the request until the acknowledge returns"
