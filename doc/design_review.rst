@@ -14,7 +14,7 @@ second reading of the plan against the requirements.
      - failing case
      - severity
      - fix
-     - covered by
+     - covered by, and its result
    * - R1
      - Round half up reads only the guard bit, so synthesis removes the bits
        below it, and round half to even would need about 18 new gates a part.
@@ -22,9 +22,10 @@ second reading of the plan against the requirements.
      - The rounding stage registers the guard, the kept LSB and a sticky bit
        (OR of X[20:0]) for each part, and the sticky registers are kept by
        attribute. The decision is the guard register's net alone.
-     - bench run ``ties`` (exact ties of both signs on both parts),
-       ``fullscale``, and the kept-cell check of ``make check-floorplan`` on
-       the synthesized and placed netlists
+     - bench runs ``ties`` (exact ties of both signs on both parts) and
+       ``fullscale``, passed in the full sign-off run of commit 5a13b4f;
+       ``make check-floorplan`` on the placed design of commit 7937f06
+       counts 8 of 8 guard and 8 of 8 sticky registers
    * - R2
      - The reserved status bits have constant inputs, so synthesis removes
        them, and the respin would need four new flops in two domains. An
@@ -34,7 +35,9 @@ second reading of the plan against the requirements.
        attribute. The core hold bit, the ring mirror bit and the clear-mask
        bit of ``STATUS[1]`` are kept flops that read as zero.
      - bench run ``pivot_fault`` (zero pixels, reserved bit reads 0 and
-       ignores a write of 1), the kept-cell check
+       ignores a write of 1), passed at 5a13b4f; ``make check-floorplan``
+       counts the pulse, hold, mirror and clear-mask registers (one each)
+       at 7937f06
    * - R3
      - In shift mode a 0 shifted into a reset synchronizer's last stage
        resets its whole domain, and the chains lose their data.
@@ -42,7 +45,7 @@ second reading of the plan against the requirements.
      - Each reset synchronizer passes its pin straight through in
        ``test_mode``.
      - ``make check-scan``, the scan shift simulation through all eight
-       chains with random data, passed on the placed design
+       chains with random data: CHECK_SCAN_RESULT
    * - R4
      - A change of acceleration or coil configuration applied at one cycle
        corrupts groups of a neighbouring column in flight.
@@ -50,7 +53,7 @@ second reading of the plan against the requirements.
      - Each column carries a tag latched at its first beat, and every unit
        uses only the tag. Whitening writes to a configuration in use are
        held back.
-     - bench runs ``frame_change`` and ``whiten_in_use``
+     - bench runs ``frame_change`` and ``whiten_in_use``, passed at 5a13b4f
    * - R5
      - A core reset alone leaves the core on default settings while the ring
        side keeps the programmed ones, and a reset during a whitening write
@@ -58,14 +61,14 @@ second reading of the plan against the requirements.
      - medium
      - The core fetches the committed set after its reset. SRAM-driving flops
        take the reset synchronously.
-     - bench runs ``resets_core`` and ``resets_sweep``
+     - bench runs ``resets_core`` and ``resets_sweep``, passed at 5a13b4f
    * - R6
      - A 16 by 16 complex product needs 33 bits, so a Gram diagonal of eight
        coils at -1-j plus the weight overflows the planned width.
      - low
      - Every complex product part carries one extra bit, and the diagonal one
        more for the weight.
-     - bench run ``fullscale``
+     - bench run ``fullscale``, passed at 5a13b4f
    * - R7
      - The north row with halos and the pin gap needs about 2,743 um against
        a 2,620 um core.
@@ -80,16 +83,20 @@ second reading of the plan against the requirements.
      - medium
      - The island moves west against the loader, and the arithmetic spreads
        over the east halves of both bands.
-     - the placed design's global route estimate, no overflow after
-       rip-up, with a hot spot at the east end of the island
+     - global route: no overflow at 5a13b4f, after the island became one
+       column (two pairs side by side made a 1,574 um wall that nets and
+       clock buffers routed round, ``runs/runs.rst``); sign-off setup in
+       ``func`` +0.084 ns at the slow corner
    * - R9
      - Placement adds about 3,500 cells (hold buffers on SRAM inputs,
        fanout-8 trees, spare cells) that the estimate left out.
      - medium
      - The estimate becomes about 34,000 placed cells, and the SRAM clock
        pins are taken higher in the tree.
-     - ``runs/placement.rst``: 63,167 cells after placement and
-       67,069 after the tree with 414 hold buffers, against the estimate
+     - 67,106 cells after routing at 5a13b4f (``runs/first_full_pass.rst``),
+       twice the estimate; 12 of the 14 SRAM clock pins arrive 0.31 to
+       0.51 ns ahead of the register mean, bank 0 0.07 ns after it and
+       bank 4 0.98 ns ahead
    * - C1
      - An asynchronous assertion of ``rst_n`` just before a clock edge
        reaches the address and enable flops of the whitening memory at
@@ -99,14 +106,14 @@ second reading of the plan against the requirements.
        whole core enters reset on a clock edge, and the SRAM-driving flops
        take it synchronously.
      - bench run ``resets_sweep`` (core reset at each cycle of a whitening
-       write, then a frame that uses the factor)
+       write, then a frame that uses the factor), passed at 5a13b4f
    * - C2
      - Settings latched at each column's first beat let a ring write change
        the acceleration in mid-frame, and the loader then miscounts beats.
      - high
      - The ring holds a shadow set, and a commit sends the whole set, which
        the core applies at the next frame start.
-     - bench run ``frame_change``
+     - bench run ``frame_change``, passed at 5a13b4f
    * - C3
      - A ring reset alone returns the ring registers to their defaults while
        the core keeps the old settings, and can clear held handshake data
@@ -114,20 +121,20 @@ second reading of the plan against the requirements.
      - high
      - The ring side sends its reset values to the core after a ring reset,
        and held handshake data registers have no reset.
-     - bench run ``resets_ring``
+     - bench run ``resets_ring``, passed at 5a13b4f
    * - C4
      - After a core reset in mid-column, the loader takes the rest of the
        column as a new one and stays misaligned.
      - medium
      - After a core reset the loader discards beats until one with
        ``s_axis_tuser``.
-     - bench run ``resets_core``
+     - bench run ``resets_core``, passed at 5a13b4f
    * - C5
      - A whitening write held back for a configuration in use blocks the
        select write that would free it.
      - high
      - Whitening writes have their own holding register and handshake.
-     - bench run ``whiten_in_use``
+     - bench run ``whiten_in_use``, passed at 5a13b4f
    * - C6
      - A status read a few ring cycles after a clear returns the stale sticky
        bit from a snapshot taken before the clear.
@@ -135,4 +142,5 @@ second reading of the plan against the requirements.
      - Each configuration transfer carries a count that returns with the
        snapshots, and a status read waits until the mirror's count is
        current.
-     - bench run ``malformed`` (read right after the clear)
+     - bench run ``malformed`` (read right after the clear), passed at
+       5a13b4f

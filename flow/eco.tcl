@@ -90,11 +90,17 @@ while {[misses] && $round < $rounds} {
   }
   filler_placement $::env(FILL_CELLS)
   global_connect
+  check_placement -verbose
+  if {![design_is_routed]} { utl::error FLW 985 "the ECO left unrouted nets" }
+
+  # Extraction drops the router's patches (15,588 Metal2 minimum-area misses in sign-off when the
+  # database was written after it), so each round is written first.
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   extract $spef
 }
-if {$round > 0} { utl::info FLW 984 "after $round ECO rounds:" }
-set left [misses]
-check_placement -verbose
-if {![design_is_routed]} { utl::error FLW 985 "the ECO left unrouted nets" }
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-if {$left} { utl::warn FLW 986 "misses remain after the ECO; sign-off lists them" }
+if {$round == 0} {
+  file copy -force $::env(RESULTS_DIR)/5_4_route_pre_eco.odb $::env(RESULTS_DIR)/5_route.odb
+} else {
+  utl::info FLW 984 "after $round ECO rounds:"
+}
+if {[misses]} { utl::warn FLW 986 "misses remain after the ECO; sign-off lists them" }
