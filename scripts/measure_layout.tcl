@@ -106,6 +106,10 @@ if {$database eq "" || ![file exists $database]} {
 set final [expr {[info exists ::env(SENSE_FINAL)] && [string is true -strict $::env(SENSE_FINAL)]}]
 puts "database $database"
 
+# the floorplan of the build that the measured database comes from
+set floorplan [file join [file dirname $database] 2_floorplan.odb]
+if {[info exists ::env(SENSE_FLOORPLAN_ODB)]} { set floorplan $::env(SENSE_FLOORPLAN_ODB) }
+
 if {[info exists ::env(SENSE_BAD)] && $::env(SENSE_BAD) ne ""} {
   set command [list env SENSE_ODB=$database SENSE_CORRUPT=$::env(SENSE_BAD) timeout 600 openroad -no_splash -exit $script]
   if {[catch {exec {*}$command 2>@1} output]} {
@@ -118,7 +122,6 @@ if {[info exists ::env(SENSE_BAD)] && $::env(SENSE_BAD) ne ""} {
 }
 
 # utilization, aspect and pin edges as the floorplan check measures them
-set floorplan [expr {[info exists ::env(SENSE_FLOORPLAN_ODB)] ? $::env(SENSE_FLOORPLAN_ODB) : "$results/2_floorplan.odb"}]
 set report ""
 if {![file exists $floorplan]} {
   result utilization fail "floorplan database $floorplan is missing"

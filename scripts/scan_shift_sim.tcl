@@ -27,6 +27,8 @@ proc pass_through {inst} {
   if {[regexp {^sg13g2_(buf|dlygate\w*)_\d+$} $master]} { return [list [$inst findITerm X] 0] }
   if {[regexp {^sg13g2_inv_\d+$} $master]} { return [list [$inst findITerm Y] 1] }
   if {[regexp {^sg13g2_dll\w*$} $master]} { return [list [$inst findITerm Q] 0] }
+  # each scan output leaves through an AND with test_mode, which passes it in shift
+  if {[string match scan_out_gate_* [$inst getName]]} { return [list [$inst findITerm X] 0] }
   return {}
 }
 
