@@ -72,6 +72,8 @@ if {[info exists ::env(SENSE_CORRUPT)]} {
   }
 
   set net [[$block findBTerm s_axis_tvalid] getNet]
+  # on a routed database the net's own wire gives way to the bad one
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   set encoder [odb::dbWireEncoder]
   $encoder begin [odb::dbWire_create $net]
   $encoder newPath [[[ord::get_db] getTech] findLayer TopMetal2] ROUTED
