@@ -45,7 +45,9 @@ second reading of the plan against the requirements.
      - Each reset synchronizer passes its pin straight through in
        ``test_mode``.
      - ``make check-scan``, the scan shift simulation through all eight
-       chains with random data: CHECK_SCAN_RESULT
+       chains with random data, passed on the final database of commit
+       5a13b4f (8 chains, 1,067 shift cycles) once the trace passed the scan
+       output gates (commit 66b2c03)
    * - R4
      - A change of acceleration or coil configuration applied at one cycle
        corrupts groups of a neighbouring column in flight.

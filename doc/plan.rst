@@ -577,14 +577,14 @@ RTL freeze
 
 The RTL is frozen at commit db86bde, the last change to ``rtl/`` (the
 conjugation of the Gram matrix's off-diagonal parts moved into the gather's
-rounding adder, for placed timing). Freeze is declared at commit 7937f06,
-whose first full layout pass runs on it unchanged. A later RTL change needs a
-reason from a report, a review finding or a failing test, named in its
-commit.
+rounding adder, for placed timing). The first full pass (``make signoff`` on
+commit 5a13b4f, ``runs/first_full_pass.rst``) ran on it unchanged, and freeze
+is declared with that pass. A later RTL change needs a reason from a report,
+a review finding or a failing test, named in its commit.
 
 The outline that the frozen RTL gives at 52% starting utilization and an
-aspect of about 2:1, from the floorplan of ``make check-floorplan`` on the
-build of commit 7937f06 (``build/route``):
+aspect of about 2:1, measured by ``make check-layout`` on the final database
+of that pass:
 
 .. list-table::
    :header-rows: 1

@@ -110,6 +110,25 @@ parasitics after it. Area is the standard-cell area without fill.
      - 0 after each reroute
      -
      -
+   * - every aliased bank facing a channel (commit 068f60a)
+     - 5_route, detailed route clean; the ECO trials below
+     - -0.36 at global route; -0.812 extracted (1.12 times the nominal
+       capacitance)
+     - -4.04 at global route
+     - 92 endpoints at global route; -0.083 extracted
+     - 0
+     - 0, antennas 0
+     - 66,966
+     - 1,056,440
+   * - ``make signoff RECORD=1``, clean clone of commit 5a13b4f
+     - 6_final and a complete sign-off run (``runs/first_full_pass.rst``)
+     - +0.084 (sign-off, slow)
+     - 0.0
+     - +0.003 in func (fast); -1.082 in shift (slow)
+     - 0
+     - 61,239 DRC markers, nearly all minimum area after the ECO
+     - 67,106
+     - 1,058,140
 
 The second run stopped after 13 minutes in the global-route antenna repair,
 which was still checking nets when it was stopped. ``scan_en`` then reached
