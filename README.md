@@ -29,8 +29,11 @@ drc, slack, clocks, electrical). Functional timing is met at all three
 corners. Structure and crossings failed on configuration only and pass on
 the same build since commit f6ab4d5. Every other miss stands in
 `signoff/pending` with its figure, and `runs/first_full_pass.rst` records the
-run. Later commits carry fixes that have not yet been through a full pass
-(see Open items). Figures below name the commit they come from.
+run. Of the own checks in that run, the four-state reset check passed, and
+the scan shift and layout checks failed on faults of the scripts themselves;
+mended (commits 66b2c03 and 4403bc1), both pass on that run's final
+database. Later commits carry fixes that have not yet been through a full
+pass (see Open items). Figures below name the commit they come from.
 
 ## Targets and measured results
 
