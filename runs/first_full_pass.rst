@@ -124,7 +124,8 @@ levels, faults, record``
 Misses
 ------
 
-Each stands in ``signoff/pending`` with its figure.
+Each stands in ``signoff/pending`` with its figure, apart from the routing
+and drc misses, which the checked ECO fix below removes.
 
 .. code-block:: text
 
@@ -159,6 +160,19 @@ through the island's channels for longer than the placement estimate that the
 tree's repair saw. The ECO's repair cannot see them either, because it
 estimates new wire as none (EST-0027). The scan outputs need a buffer after
 the AND gate that holds them low outside test mode.
+
+ECO write order, checked
+------------------------
+
+The ECO of commit 0cd2441, which writes each round's database before its
+extraction, was run on a copy of this pass's routed database
+(``build/ecofix``). Its rounds read exactly the figures of the table above,
+as the flow repeats to the bit. ``signoff run --only routing,drc`` on the
+result: routing passed, with no minimum-area, spacing or notch miss left
+(``nothing fails under the pending row sense:routing:rules/Min_Area/*``, and
+the same for the other two rows), and drc found no marker outside the
+macros (the six rows of ``signoff/pending`` for them failed as empty, and
+were removed).
 
 Not run or not judged
 ---------------------

@@ -26,7 +26,8 @@ on a clean clone of commit 5a13b4f, built the design to GDS and ran every
 sign-off check in `func` and `shift` at the slow, typical and fast corners:
 SIGNOFF FAIL, 21 checks passed and 7 failed (structure, crossings, routing,
 drc, slack, clocks, electrical). Functional timing is met at all three
-corners. Structure and crossings failed on configuration only and pass on
+corners. Routing and DRC failed on the ECO's write order, which commit
+0cd2441 fixed; on the same routed database both are then clean. Structure and crossings failed on configuration only and pass on
 the same build since commit f6ab4d5. Every other miss stands in
 `signoff/pending` with its figure, and `runs/first_full_pass.rst` records the
 run. Of the own checks in that run, the four-state reset check passed, and
@@ -48,16 +49,14 @@ pass (see Open items). Figures below name the commit they come from.
 | spare cells | about 3% of cell area, every cell within 100 um of a cluster | 164 clusters, 3.5%; farthest cell 96.8 um at placement | flow log and `make check-floorplan`, 5a13b4f and 7937f06 |
 | routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | wire on Metal2 to Metal5 only, none on TopMetal1 or TopMetal2 | sign-off, 5a13b4f |
 | static IR drop | 3% per rail | 0.155% (1.86 mV) at 79.8 mW, fed at 100 um points of the chip's TopMetal2 straps | sign-off, 5a13b4f |
-| DRC, LVS, antennas | clean | LVS and antennas clean; 61,239 DRC markers, nearly all minimum area | sign-off, 5a13b4f (pending) |
+| DRC, LVS, antennas | clean | LVS and antennas clean; 61,239 DRC markers at 5a13b4f, nearly all minimum area from the ECO's write order; with that fixed (0cd2441) routing and DRC are clean on the same routed database | sign-off, 5a13b4f, and `signoff run --only routing,drc` on the ECO of 0cd2441 |
 | mutants | 85% of 30 and 70% of 20 | 90% and 90% | sign-off, 5a13b4f |
 | coverage | 90% lines and branches | 99.5% lines, 99.2% branches | sign-off, 5a13b4f |
 | pixel accuracy | stated in the plan | within 1.35 LSB of Q4.12 for condition numbers below 30 | `python3 model/accuracy.py --columns 1000 --sweep` |
 
 ## Open items
 
-- The pending misses of the first pass (`signoff/pending`):
-  minimum-area and a few spacing markers that the ECO's write order caused
-  (fixed in commit 0cd2441), shift-mode hold and port skew from the early
+- The pending misses of the first pass (`signoff/pending`): shift-mode hold and port skew from the early
   ring tree and one clock pin's slew (tree changes in commit 0d6cc63,
   measured at the tree only), slew and capacitance on the aliased banks'
   SRAM pins, one func port register 0.011 ns over its skew limit, and the
