@@ -36,12 +36,12 @@ SYNTH_INPUTS = $(RTL_FILES) synth/sense_synth.tcl synth/abc.script $(KIT)/cells_
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/kept.txt flow/config.mk constraints/sense_func.sdc \
   flow/keep.tcl flow/scan_replace.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
 PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/config.mk constraints/sense_func.sdc \
-  flow/pins.tcl flow/scan_stitch.tcl flow/spares.tcl flow/ties.tcl flow/bank_registers.tcl flow/bank_release.tcl
+  flow/pins.tcl flow/scan_stitch.tcl flow/spares.tcl flow/ties.tcl flow/bank_registers.tcl flow/bank_release.tcl flow/set_rc.tcl
 REPORT_INPUTS = $(RESULTS)/3_place.odb constraints/sense_func.sdc constraints/sense_shift.sdc \
-  flow/report_place.tcl flow/fastroute.tcl
-CTS_INPUTS = $(RESULTS)/3_place.odb flow/config.mk constraints/sense_func.sdc flow/pre_cts.tcl flow/post_cts.tcl
-ROUTE_INPUTS = $(RESULTS)/4_cts.odb flow/config.mk flow/fastroute.tcl flow/grt_repair.tcl
-ECO_INPUTS = $(RESULTS)/5_4_route_pre_eco.odb flow/config.mk flow/fastroute.tcl flow/eco.tcl constraints/sense_func.sdc
+  flow/report_place.tcl flow/fastroute.tcl flow/set_rc.tcl
+CTS_INPUTS = $(RESULTS)/3_place.odb flow/config.mk constraints/sense_func.sdc flow/pre_cts.tcl flow/post_cts.tcl flow/set_rc.tcl
+ROUTE_INPUTS = $(RESULTS)/4_cts.odb flow/config.mk flow/fastroute.tcl flow/grt_repair.tcl flow/set_rc.tcl
+ECO_INPUTS = $(RESULTS)/5_4_route_pre_eco.odb flow/config.mk flow/fastroute.tcl flow/eco.tcl flow/set_rc.tcl constraints/sense_func.sdc
 FINAL_INPUTS = $(RESULTS)/5_route.odb flow/config.mk
 
 .PHONY: all synth floorplan place cts route eco final signoff check-floorplan ci-place signoff-early clean FORCE
@@ -164,14 +164,22 @@ feeds: $(STAMPS)/floorplan
 # RECORD=1 writes the run's main figures to runs/signoff.csv, for the record check of later runs
 SIGNOFF_BUILD = build/route
 SIGNOFF_OUT = build/signoff
+# The flow runs alone on 14 threads. Then the base's sign-off and own checks (8 threads) run beside
+# revision B's build, views and sign-off (6 threads), the base's output kept in a log and shown
+# when both are done.
+SIGNOFF_FLOW_CORES = 14
 signoff:
-	rm -rf $(SIGNOFF_BUILD)
-	$(MAKE) --no-print-directory final BUILD=$(SIGNOFF_BUILD) NUM_CORES=8
-	@status=0; signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j 8 $(if $(RECORD),--record) || status=1; \
-	$(MAKE) --no-print-directory own-checks FINAL=1 CHECK_DESIGN=$(SIGNOFF_BUILD)/results/ihp-sg13g2/$(TOP)/base/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory respin handoff check-xor BUILD=$(SIGNOFF_BUILD) NUM_CORES=8 || status=1; \
-	signoff run signoff/$(TOP)_respin.toml --out $(SIGNOFF_OUT)_respin -j 8 || status=1; \
-	$(MAKE) --no-print-directory own-checks FINAL=1 CHECK_DESIGN=$(SIGNOFF_BUILD)/results/ihp-sg13g2/$(TOP)/respin/6_final.odb || status=1; \
+	rm -rf $(SIGNOFF_BUILD) $(SIGNOFF_OUT).log
+	$(MAKE) --no-print-directory final BUILD=$(SIGNOFF_BUILD) NUM_CORES=$(SIGNOFF_FLOW_CORES)
+	@status=0; \
+	{ base=0; signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j 8 $(if $(RECORD),--record) || base=1; \
+	  $(MAKE) --no-print-directory own-checks FINAL=1 CHECK_DESIGN=$(SIGNOFF_BUILD)/results/ihp-sg13g2/$(TOP)/base/6_final.odb || base=1; \
+	  exit $$base; } > $(SIGNOFF_OUT).log 2>&1 & base_job=$$!; \
+	$(MAKE) --no-print-directory respin handoff check-xor BUILD=$(SIGNOFF_BUILD) NUM_CORES=6 || status=1; \
+	signoff run signoff/$(TOP)_respin.toml --out $(SIGNOFF_OUT)_respin -j 6 || status=1; \
+	$(MAKE) --no-print-directory own-checks FINAL=1 CHECK_DESIGN=$(SIGNOFF_BUILD)/results/ihp-sg13g2/$(TOP)/respin/6_final.odb OWN=build/own_respin || status=1; \
+	wait $$base_job || status=1; \
+	echo "== base sign-off and own checks ($(SIGNOFF_OUT).log)"; cat $(SIGNOFF_OUT).log; \
 	exit $$status
 
 # doc/layout.png, the picture of the final GDS that the README shows
@@ -195,10 +203,10 @@ OWN = build/own
 .PHONY: check-scan check-x check-layout own-checks
 
 check-scan:
-	scripts/scan_shift_sim.sh $(CHECK_DESIGN) $(if $(BAD),--bad)
+	SENSE_OWN=$(OWN) scripts/scan_shift_sim.sh $(CHECK_DESIGN) $(if $(BAD),--bad)
 
 check-x:
-	scripts/xcheck.sh $(CHECK_DESIGN) $(if $(BAD),--bad)
+	SENSE_OWN=$(OWN) scripts/xcheck.sh $(CHECK_DESIGN) $(if $(BAD),--bad)
 
 check-layout:
 	mkdir -p $(OWN)/layout
@@ -206,7 +214,7 @@ check-layout:
 	  timeout 3600 $(OPENROAD) scripts/measure_layout.tcl
 
 own-checks:
-	@status=0; for check in check-scan check-x check-layout; do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+	@status=0; for check in check-scan check-x check-layout; do $(MAKE) --no-print-directory $$check OWN=$(OWN) || status=1; done; exit $$status
 
 # the unknown check takes seconds, so every landing runs it on the placed design; the scan
 # shift takes over two minutes and is left to own-checks

@@ -1,3 +1,5 @@
+source $::env(SENSE_FLOW)/set_rc.tcl
+
 # only the cells that bank_registers.tcl held, the scan-out buffers stay FIRM
 set released 0
 foreach inst [[ord::get_db_block] getInsts] {

@@ -53,6 +53,9 @@ export IO_PLACER_V = Metal2 Metal4
 # each aliased bank's capture registers and pin buffers stand on its pin edge through both
 # global placements, and are released to the resizer
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SENSE_FLOW)/bank_registers.tcl
+# the wire parasitics fitted to sign-off's extraction (flow/set_rc.tcl) for every estimate from
+# timing-driven placement on; the resize, tree and global-route hooks source it too
+export PRE_GLOBAL_PLACE_TCL = $(SENSE_FLOW)/set_rc.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SENSE_FLOW)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(SENSE_FLOW)/bank_release.tcl
 # spares go in after repair_design, so that its buffers count for the 100 um reach

@@ -9,6 +9,7 @@ if {![file isdirectory $before]} {
 }
 log_cmd read_db $::env(RESULTS_DIR)/[expr {$round == 1 ? "5_4_route_pre_eco" : "5_route"}].odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(SENSE_FLOW)/set_rc.tcl
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 set hold_margin 0.03
@@ -138,7 +139,10 @@ lassign [snapshot] old_nets old_insts
 global_route -start_incremental
 rename design_is_routed routed_design
 proc design_is_routed {args} { return 0 }
+# scan_en and test_mode are constant under case analysis, which repair_design skips
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
 rename design_is_routed {}

@@ -1,4 +1,5 @@
 source $::env(SENSE_FLOW)/fastroute.tcl
+source $::env(SENSE_FLOW)/set_rc.tcl
 
 # The stage's own repair stopped in its incremental reroute with DRT-9419, raised by the detailed
 # router's incremental pin access on a cell that repair had resized. That bookkeeping exists only
@@ -36,7 +37,12 @@ estimate_parasitics -global_routing
 grt_summary "global route before repair"
 
 # design rules
+# Case analysis holds scan_en and test_mode constant, and repair_design skips constant nets, so
+# their fanout trees from the tree stage went unrepaired into routing (a sg13g2_buf_1 on 2.4 mm
+# of scan_en gave the worst slew of the closing run). The analysis is lifted for this repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design_helper
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 grt_reroute congestion_post_repair_design.rpt
 grt_summary "after repair_design"
 

@@ -84,6 +84,69 @@ foreach inst [$block getInsts] {
   $tie setDoNotTouch 1
 }
 
+# clock buffers over the fanout limit
+# With CTS_BUF_DISTANCE at 200 um the tree builder leaves out the H-tree levels whose wires are
+# shorter than that, so that the ring tree's root drove its 32 level-5 buffers and two gated
+# subtrees' first buffers 16 each (fanout misses in the closing run, against the kit's 8). Each
+# such buffer gets clones of itself beside it on the same input net, each clone taking a group of
+# up to 8 loads by location, so that no stage is added to the tree.
+proc split_groups {iterms} {
+  if {[llength $iterms] <= 8} { return [list $iterms] }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [pin_xy $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set wide [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set keyed {}
+  foreach iterm $iterms x $xs y $ys { lappend keyed [list [expr {$wide ? $x : $y}] $iterm] }
+  set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]]] [split_groups [lrange $sorted $half end]]]
+}
+
+set split_drivers 0
+set split_clones 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set over {}
+  foreach root [list $core_clock [[$ring_mux findITerm X] getNet]] {
+    foreach entry [tree_nets $root] {
+      set net [lindex $entry 0]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]] || [load_count $net] <= 8} continue
+      lappend over $net
+    }
+  }
+  if {![llength $over]} break
+  foreach net $over {
+    set driver [[$net getFirstOutput] getInst]
+    set loads {}
+    foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { lappend loads $iterm } }
+    set groups [split_groups $loads]
+    utl::info FLW 966 "[$driver getName] drives [llength $loads] clock loads, split into [llength $groups] groups"
+    lassign [$driver getLocation] x y
+    foreach group [lrange $groups 1 end] {
+      set name [$driver getName]_split_$split_clones
+      set clone [odb::dbInst_create $block [$driver getMaster] $name]
+      set out [odb::dbNet_create $block clknet_$name]
+      $out setSigType CLOCK
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $out
+      }
+      [$clone findITerm A] connect [[$driver findITerm A] getNet]
+      [$clone findITerm X] connect $out
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      incr split_clones
+    }
+    incr split_drivers
+  }
+}
+utl::info FLW 967 "$split_clones clock buffer clones for $split_drivers buffers over the fanout limit of 8"
+
 # leaves of the ungated register tree, the only ones with the registers' arrival
 set leaves {}
 foreach entry [tree_nets $core_clock] {
@@ -429,11 +492,13 @@ while {$gap > 0 && $stages < 60} {
 utl::info FLW 976 [format "%d buffers on the ring mux's scan_clk input move the ring registers from %.3f ns to %.3f ns in shift at the slow corner, core registers %.3f ns" \
   $stages $ring_before $ring_mean $core_mean]
 
-# ring and core crossings in shift
+# ring and core crossings and input ports in shift
 # The buffer chain tracks the core tree at the slow corner only and runs ahead of it at the fast
 # corner, which leaves ring-to-core paths short of hold in shift. Func mode times these crossings
 # against a max delay with no hold check, and the flow's hold repair sees func mode only, so each
-# crossing endpoint short of 50 ps hold slack in shift gets delay cells in front of its pin.
+# crossing endpoint short of the margin in shift gets delay cells in front of its pin, as does
+# each endpoint of a path from an input port, through logic too (ring_rst_n reaches ring reset
+# pins through the test-mode reset mux, which the port walks below do not pass).
 proc tree_registers {root} {
   set names {}
   foreach entry [tree_nets $root] {
@@ -476,8 +541,10 @@ proc shift_crossings {ring_registers margin} {
     set end [get_property $path endpoint]
     set from [path_inst [get_property $path startpoint]]
     set to [path_inst $end]
-    if {$from eq "" || $to eq ""} continue
-    if {[dict exists $ring_registers $from] == [dict exists $ring_registers $to]} continue
+    if {$to eq ""} continue
+    # a path from an input port (no start instance) counts with the crossings: the ports launch
+    # at the mean register arrival, ahead of the late ring registers
+    if {$from ne "" && [dict exists $ring_registers $from] == [dict exists $ring_registers $to]} continue
     lappend found [list $end [get_property $path slack]]
   }
   set worst [expr {[sta::worst_slack_cmd min] * 1e9}]
@@ -487,7 +554,9 @@ proc shift_crossings {ring_registers margin} {
 }
 
 set ring_registers [tree_registers $ring_net]
-set crossing_margin 0.05
+# The margin covers what routing adds: at 0.05 ns at placement the closing run routed to
+# -0.072 ns at slow (core to ring) and -0.048 ns at fast (ring input port through logic).
+set crossing_margin 0.15
 set delay_cells 0
 set delayed {}
 set kept {}

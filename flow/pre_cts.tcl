@@ -1,3 +1,4 @@
+source $::env(SENSE_FLOW)/set_rc.tcl
 set block [ord::get_db_block]
 set core_clock [[[$block findInst u_core_clock_mux.u_cell] findITerm X] getNet]
 

@@ -30,6 +30,8 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks} {
 }
 
 source $kit/setRC.tcl
+set ::sense_rc_one_corner 1
+source $::env(SENSE_ROOT)/flow/set_rc.tcl
 estimate_parasitics -placement
 
 # constraints

@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(SENSE_BASE_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(SENSE_FLOW)/set_rc.tcl
 source $::env(FASTROUTE_TCL)
 set ::clock_tree_built 1
 log_cmd read_sdc $::env(SENSE_SDC)

@@ -26,7 +26,7 @@ fi
 [ -f "$database" ] || fail "$database does not exist"
 case $database in *.odb) ;; *) fail "$database is not a database (scan chains exist only after stitching)" ;; esac
 
-work=build/own/scan
+work=${SENSE_OWN:-build/own}/scan
 rm -rf $work
 mkdir -p $work
 pdk=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref

@@ -25,7 +25,7 @@ fi
 [ -n "$design" ] || fail "no database or netlist found"
 [ -f "$design" ] || fail "$design does not exist"
 
-work=build/own/xcheck
+work=${SENSE_OWN:-build/own}/xcheck
 rm -rf $work
 mkdir -p $work
 pdk=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref

@@ -17,8 +17,8 @@ gds = "$build/results/ihp-sg13g2/sense/respin/6_final.gds"
 start = "$base/results/ihp-sg13g2/sense/base/6_final.odb"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_145_flop_0"]
-reason = "the respin's status flop is a spare scan flop that joins a free slot of a core clock leaf"
+except = ["spare_*_flop_*"]
+reason = "the respin's status flop is one spare scan flop, the one that flow/respin.tcl takes (FLW-1010: the cluster nearest the pivot-fault logic with a free slot on its nearest core clock leaf), which then joins that leaf; which cluster that is depends on the base's placement, so the entry names the spare flops by pattern, and cells_added, cells_moved and cells_removed still hold every cell"
 
 [[goal]]
 figure = "cells_added"
