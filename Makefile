@@ -113,7 +113,9 @@ $(STAMPS)/route: $(STAMPS)/route.hash
 # database at the end of that round.
 # A round that fails is reported in eco_failed.txt and the build goes on from the last database
 # written, so that sign-off still judges the routed design; the record names such a run.
-ECO_ROUNDS = 1
+# A second round runs only where the first left a miss (it stops after reading the first's
+# extraction otherwise).
+ECO_ROUNDS = 2
 ECO_PARASITICS = $(WORK)/eco_parasitics
 SIGNOFF_EXTRACT = signoff run signoff/$(TOP).toml --only parasitics -j $(NUM_CORES) -D build=$(WORK)
 $(STAMPS)/eco: $(STAMPS)/eco.hash
@@ -176,7 +178,7 @@ signoff:
 	  $(MAKE) --no-print-directory own-checks FINAL=1 CHECK_DESIGN=$(SIGNOFF_BUILD)/results/ihp-sg13g2/$(TOP)/base/6_final.odb || base=1; \
 	  exit $$base; } > $(SIGNOFF_OUT).log 2>&1 & base_job=$$!; \
 	$(MAKE) --no-print-directory respin handoff check-xor BUILD=$(SIGNOFF_BUILD) NUM_CORES=6 || status=1; \
-	signoff run signoff/$(TOP)_respin.toml --out $(SIGNOFF_OUT)_respin -j 6 || status=1; \
+	signoff run signoff/$(TOP)_respin.toml --out $(SIGNOFF_OUT)_respin -j 6 $(if $(RECORD),--record) || status=1; \
 	$(MAKE) --no-print-directory own-checks FINAL=1 CHECK_DESIGN=$(SIGNOFF_BUILD)/results/ihp-sg13g2/$(TOP)/respin/6_final.odb OWN=build/own_respin || status=1; \
 	wait $$base_job || status=1; \
 	echo "== base sign-off and own checks ($(SIGNOFF_OUT).log)"; cat $(SIGNOFF_OUT).log; \

@@ -24,6 +24,10 @@ write_verilog -include_pwr_gnd $out/${top}_pg.v
 # The kit's extraction rules are nominal only, so the slow and fast corners take 1.12 and 0.88
 # times the nominal capacitance, as sign-off does. Each adjust_rc scales the extracted values,
 # not the last adjusted ones.
+# Each via cut takes the technology LEF's resistance, as in sign-off's extraction.
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(SENSE_RCX_RULES)
 write_spef $out/${top}_typ.spef

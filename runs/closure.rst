@@ -506,3 +506,109 @@ verdict.
      - not reported
      - rounding stage +1.485 ns and pivot fault +6.735 ns at slow on the final database with sign-off's SPEF
      - fixed (at least 1 ns kept)
+
+Causes of the closing run's misses
+----------------------------------
+
+Read on the closing run's databases of 0bc108a (``/work/closing``): the
+routed DEF, the global-route guides (``route.guide``), sign-off's SPEF of the
+pre-ECO database (``eco_parasitics/round_0``) and sign-off's reports.
+
+Net growth after global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst setup path at slow after the ECO (-1.0465 ns) has an
+``sg13g2_buf_1`` (``place26951``) driving 282.8 fF into one
+``sg13g2_nand2_1`` 628 um away, and that gate driving 186.4 fF. The net is
+routed 1,269 um long; its global-route guide is 1,288 um (331 um on Metal5,
+633 um on Metal4 in a detour round an SRAM column, 324 um on Metal5). The
+router followed the guide: the nets did not grow between global and detailed
+route. What changed was the reading of the same wire. A least-squares fit of
+sign-off's extracted capacitance (typical corner, before its corner scaling)
+to each net's routed length per layer, over the 7,253 signal nets longer
+than 100 um, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - share of routed length
+     - kit's setRC.tcl (fF/um)
+     - fitted to sign-off's extraction (fF/um)
+   * - Metal2
+     - 12.7 %
+     - 0.169
+     - 0.136
+   * - Metal3
+     - 31.8 %
+     - 0.183
+     - 0.163
+   * - Metal4
+     - 20.4 %
+     - 0.166
+     - 0.158
+   * - Metal5
+     - 35.1 %
+     - 0.086
+     - 0.184
+
+The median error of the fit is 11 %. Sign-off then scales capacitance by
+1.12 at slow and 0.88 at fast (the C_UNIT of its SPEF), and gives each via
+cut 20 ohm (Via1 to Via4, from the technology LEF) where the kit's file has
+2. Global route thus read the Metal5 detours over and round the SRAMs at
+less than half their load: about 161 fF for this net against 297 fF
+extracted at slow. ``flow/set_rc.tcl`` now sets the fitted values per corner
+with sign-off's scaling and via resistances, from timing-driven placement
+on, in the tree, global-route and ECO hooks; the clock wires keep the kit's
+estimate, to which the trees were balanced. The same estimate read the
+whitening SRAM's output net (``A_DOUT[20]``, 393 um routed from the macro pin
+to the buffer that repair placed 248 um away) under the 64 fF limit.
+
+Scan-enable fanout tree
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst slew (``fanout30234/A``, 3.396 ns at slow) is on the ``scan_en``
+fanout tree: ``fanout30252``, an ``sg13g2_buf_1``, drives 2,395 um of wire
+to four buffers and an antenna diode. ``flow/post_cts.tcl`` builds that tree
+with the case analysis on ``scan_en`` and ``test_mode`` lifted, at placement
+parasitics; the repairs at global route and in the ECO ran with the case
+analysis set, and repair_design skips constant nets, so the tree was never
+repaired on routed lengths. Both now lift the case analysis around
+repair_design and set it again before timing repair.
+
+Clock fanout
+~~~~~~~~~~~~
+
+With ``CTS_BUF_DISTANCE`` at 200 um the tree builder leaves out H-tree levels
+whose wires are shorter than that: ``clkbuf_0_ring_tree_clk_regs`` drove the
+32 level-5 buffers of the ring tree, and the first buffers of two gated
+subtrees (``clkbuf_1_*_0__39606_``, ``clkbuf_1_*_0__39626_``) 16 each.
+``flow/post_cts.tcl`` now clones each clock buffer over 8 loads on its own
+input net and gives each clone up to 8 loads grouped by location, so no stage
+is added. On the closing run's placed database the tree stage printed:
+
+.. code-block:: text
+
+   [INFO FLW-0966] clkbuf_0_ring_tree_clk_regs drives 32 clock loads, split into 4 groups
+   [INFO FLW-0967] 7 clock buffer clones for 5 buffers over the fanout limit of 8
+
+Shift hold and removal
+~~~~~~~~~~~~~~~~~~~~~~
+
+The three shift misses were paths that the tree script's delay cells did not
+cover or covered with too little margin: ``ring_rst_n`` reaches
+``u_ring.mirror_pivot_fault`` (and five other ring registers) through the
+test-mode reset mux ``_80212_``, which the walk from the reset ports through
+buffers does not pass (removal -0.003 ns at fast); ``ring_in_data[31]`` to
+``u_ring.ring_out_data[31]`` runs through logic, which the walk from the
+input ports does not pass (-0.048 ns at fast); and the core-to-ring crossing
+``u_regs.status_data[2]`` to ``u_ring.mirror_length_error`` had its 0.05 ns
+margin at placement and routed to -0.072 ns at slow. The crossing search now
+takes every path from an input port as well, through logic, and its margin is
+0.15 ns. On the closing run's placed database:
+
+.. code-block:: text
+
+   [INFO FLW-0962] shift pass 0: 116 ring-core crossings under 0.150 ns hold slack, worst hold -0.380 ns
+   [INFO FLW-0964] 129 delay cells on 116 ring-core crossing endpoints for shift hold
+   [INFO FLW-0965] 180 delay cells on ring ports and reset synchronizer pins for shift hold
