@@ -41,7 +41,8 @@ REPORT_INPUTS = $(RESULTS)/3_place.odb constraints/sense_func.sdc constraints/se
   flow/report_place.tcl flow/fastroute.tcl flow/set_rc.tcl
 CTS_INPUTS = $(RESULTS)/3_place.odb flow/config.mk constraints/sense_func.sdc flow/pre_cts.tcl flow/post_cts.tcl flow/set_rc.tcl
 ROUTE_INPUTS = $(RESULTS)/4_cts.odb flow/config.mk flow/fastroute.tcl flow/grt_repair.tcl flow/set_rc.tcl
-ECO_INPUTS = $(RESULTS)/5_4_route_pre_eco.odb flow/config.mk flow/fastroute.tcl flow/eco.tcl flow/set_rc.tcl constraints/sense_func.sdc
+ECO_INPUTS = $(RESULTS)/5_4_route_pre_eco.odb flow/config.mk flow/fastroute.tcl flow/eco.tcl flow/set_rc.tcl flow/shift_hold.tcl \
+  constraints/sense_func.sdc constraints/sense_shift.sdc
 FINAL_INPUTS = $(RESULTS)/5_route.odb flow/config.mk
 
 .PHONY: all synth floorplan place cts route eco final signoff check-floorplan ci-place signoff-early clean FORCE
