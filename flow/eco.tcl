@@ -54,18 +54,7 @@ proc shift_hold_misses {odb folder margin} {
   return $found
 }
 
-proc add_delay_cell {iterm name} {
-  set cell [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] $name]
-  set out [odb::dbNet_create $::block net_$name]
-  set net [$iterm getNet]
-  $iterm disconnect
-  [$cell findITerm A] connect $net
-  [$cell findITerm X] connect $out
-  $iterm connect $out
-  lassign [[$iterm getInst] getLocation] x y
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-}
+source $::env(SENSE_FLOW)/delay_cell.tcl
 
 proc misses {shift} {
   set slew [sta::max_slew_violation_count]

@@ -515,19 +515,7 @@ proc path_inst {pin} {
   return [[$iterm getInst] getName]
 }
 
-proc add_delay_cell {iterm name} {
-  set block [ord::get_db_block]
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] $name]
-  set out [odb::dbNet_create $block net_$name]
-  set net [$iterm getNet]
-  $iterm disconnect
-  [$cell findITerm A] connect $net
-  [$cell findITerm X] connect $out
-  $iterm connect $out
-  lassign [[$iterm getInst] getLocation] x y
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-}
+source $::env(SENSE_FLOW)/delay_cell.tcl
 
 proc shift_crossings {ring_registers margin} {
   detailed_placement
