@@ -180,7 +180,8 @@ signoff:
 	  exit $$base; } > $(SIGNOFF_OUT).log 2>&1 & base_job=$$!; \
 	$(MAKE) --no-print-directory respin handoff check-xor BUILD=$(SIGNOFF_BUILD) NUM_CORES=6 || status=1; \
 	signoff run signoff/$(TOP)_respin.toml --out $(SIGNOFF_OUT)_respin -j 6 $(if $(RECORD),--record) || status=1; \
-	$(MAKE) --no-print-directory own-checks FINAL=1 CHECK_DESIGN=$(SIGNOFF_BUILD)/results/ihp-sg13g2/$(TOP)/respin/6_final.odb OWN=build/own_respin || status=1; \
+	$(MAKE) --no-print-directory own-checks FINAL=1 CHECK_DESIGN=$(SIGNOFF_BUILD)/results/ihp-sg13g2/$(TOP)/respin/6_final.odb OWN=build/own_respin \
+	  FLOORPLAN_ODB=$(SIGNOFF_BUILD)/results/ihp-sg13g2/$(TOP)/base/2_floorplan.odb || status=1; \
 	wait $$base_job || status=1; \
 	echo "== base sign-off and own checks ($(SIGNOFF_OUT).log)"; cat $(SIGNOFF_OUT).log; \
 	exit $$status
@@ -200,7 +201,9 @@ clean:
 FORCE:
 
 # own checks: scan shift, unknowns after reset and layout figures, on the newest stage unless
-# CHECK_DESIGN names a database (or, for check-x, a netlist); BAD=1 runs each on a corrupted copy
+# CHECK_DESIGN names a database (or, for check-x, a netlist); BAD=1 runs each on a corrupted copy;
+# FLOORPLAN_ODB gives the layout measures the floorplan of a database that has none beside it
+# (revision B, whose flow variant starts from the base's final database)
 CHECK_DESIGN ?=
 OWN = build/own
 .PHONY: check-scan check-x check-layout own-checks
@@ -214,6 +217,7 @@ check-x:
 check-layout:
 	mkdir -p $(OWN)/layout
 	SENSE_ODB=$(CHECK_DESIGN) SENSE_BAD=$(if $(BAD),$(OWN)/layout/bad.odb) SENSE_FINAL=$(FINAL) \
+	  $(if $(FLOORPLAN_ODB),SENSE_FLOORPLAN_ODB=$(FLOORPLAN_ODB)) \
 	  timeout 3600 $(OPENROAD) scripts/measure_layout.tcl
 
 own-checks:

@@ -228,6 +228,22 @@ connect $flop D $next_state
 set sticky_net [new_net respin_pivot_fault]
 connect $flop Q $sticky_net
 move_loads $hold_loads $sticky_net
+# A hold buffer that drives a functional load and a scan input together moves with the
+# functional load, so its scan inputs go back to the kept register and the chains stay as
+# stitched (on the base of e8008c1, hold32705 fed both pins of u_regs.status_data[3], and the
+# move took that chain's link to the new flop: the scan trace forked there).
+set relinked 0
+foreach iterm $hold_loads {
+  set inst [$iterm getInst]
+  if {![is_buffer $inst]} continue
+  foreach load [[[$inst findITerm X] getNet] getITerms] {
+    if {[$load isInputSignal] && [[$load getMTerm] getName] eq "SCD"} {
+      connect [$load getInst] SCD $hold_net
+      incr relinked
+    }
+  }
+}
+utl::info FLW 1019 "$relinked scan inputs kept on [$hold_net getName] after its functional loads moved"
 
 # Clock, reset and scan enable come from the nearest leaf of each tree that has a free slot, found by
 # walking the tree's buffers down from the root of the net that the hold register uses.
