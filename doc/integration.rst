@@ -139,8 +139,9 @@ Insertion is the clock arrival at the block's registers, SRAMs left out,
 with extracted parasitics and no source latency. The Liberty views carry it
 in every arc, and the chip's tree must drive each clock pin early by the
 mean below to balance the block against its own registers. The figures were
-measured by ``make handoff`` on a routed build of commit 59b0667 (without
-its ECO), and the closing run's ``handoff/base/*.log`` replace them.
+measured by ``make handoff`` on the base of the second closing run
+(``make signoff`` at commit e8008c1, ``handoff/base/*.log``); revision B,
+with one register more on ``clk``, read the same to 2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -156,68 +157,69 @@ its ECO), and the closing run's ``handoff/base/*.log`` replace them.
      - ``func``
      - 6,163
      - slow
-     - 1.926
-     - 2.791
-     - 3.196
+     - 2.152
+     - 2.399
+     - 2.627
    * - ``clk``
      - ``func``
      - 6,163
      - typ
-     - 1.242
-     - 1.804
-     - 2.118
+     - 1.405
+     - 1.548
+     - 1.713
    * - ``clk``
      - ``func``
      - 6,163
      - fast
-     - 0.862
-     - 1.255
-     - 1.509
+     - 0.976
+     - 1.067
+     - 1.205
    * - ``ring_clk``
      - ``func``
      - 326
      - slow
-     - 3.077
-     - 3.114
-     - 3.292
+     - 1.099
+     - 1.181
+     - 1.264
    * - ``ring_clk``
      - ``func``
      - 326
      - typ
-     - 1.967
-     - 1.992
-     - 2.106
+     - 0.702
+     - 0.758
+     - 0.821
    * - ``ring_clk``
      - ``func``
      - 326
      - fast
-     - 1.362
-     - 1.383
-     - 1.457
+     - 0.471
+     - 0.515
+     - 0.561
    * - ``scan_clk``
      - ``shift``
      - 6,489
      - slow
-     - 3.149
-     - 4.030
-     - 4.516
+     - 2.857
+     - 3.123
+     - 3.583
    * - ``scan_clk``
      - ``shift``
      - 6,489
      - typ
-     - 1.933
-     - 2.504
-     - 2.809
+     - 1.808
+     - 1.961
+     - 2.229
    * - ``scan_clk``
      - ``shift``
      - 6,489
      - fast
-     - 1.250
-     - 1.650
-     - 1.897
+     - 1.211
+     - 1.309
+     - 1.476
 
-The ring tree is delayed on purpose, so that in ``shift`` its registers are
-clocked with the core's.
+The ring tree is delayed in ``shift`` only (a buffer chain on the ring
+mux's ``scan_clk`` input), so that there its registers are clocked with the
+core's; in ``func`` the ring tree is the short one above.
 
 Resets
 ------
@@ -363,8 +365,10 @@ properties and the metal stack from its stream map, XORs the two GDS files
 on every layer, and prints the shapes of the difference for each. It fails
 on any difference outside the metal stack. With ``make check-xor BAD=1`` it
 compares against a copy of the respin with one logic cell moved by a site,
-and fails. On the routed build of commit 59b0667 it passed, with differences only on
-the layers below.
+and fails. On the second closing run (commit e8008c1, ``handoff/xor.txt``)
+it passed, with differences only on the layers below; the respin rerun with
+the scan fix of bb66763 differed from these by a few shapes on Via1 to
+Metal4 (``runs/respin.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -373,32 +377,32 @@ the layers below.
      - shapes
      - area (um2)
    * - Metal1
-     - 242
-     - 3.0
-   * - Via1
-     - 415
-     - 14.7
-   * - Metal2
-     - 782
-     - 895.7
-   * - Via2
-     - 853
-     - 30.8
-   * - Metal3
-     - 469
-     - 1987.5
-   * - Via3
-     - 144
-     - 5.2
-   * - Metal4
-     - 86
-     - 530.4
-   * - Via4
-     - 39
+     - 109
      - 1.4
+   * - Via1
+     - 213
+     - 7.3
+   * - Metal2
+     - 470
+     - 620.5
+   * - Via2
+     - 463
+     - 16.7
+   * - Metal3
+     - 243
+     - 1348.3
+   * - Via3
+     - 72
+     - 2.6
+   * - Metal4
+     - 44
+     - 396.7
+   * - Via4
+     - 22
+     - 0.8
    * - Metal5
-     - 19
-     - 226.6
+     - 11
+     - 250.2
 
 Hand-off views
 --------------
@@ -424,8 +428,10 @@ into ``handoff/base`` and ``handoff/respin`` under the build folder:
      - netlist without and with supply pins (the second with fill and tap
        cells)
    * - ``sense_CORNER.spef``
-     - parasitics from OpenRCX with the kit's rules, capacitance at 1.12
-       times nominal for ``slow`` and 0.88 times for ``fast``
+     - parasitics from OpenRCX with the kit's rules (the file that sign-off
+       reads) and the technology LEF's via cut resistances, capacitance at
+       1.12 times nominal for ``slow`` and 0.88 times for ``fast``, as
+       sign-off scales it
    * - ``sense_func.sdc``, ``sense_shift.sdc``
      - the block's constraints
    * - ``xor.txt`` (in ``handoff``)
@@ -434,17 +440,20 @@ into ``handoff/base`` and ``handoff/respin`` under the build folder:
 The timing views carry no on-chip variation, because OpenSTA writes them
 with the derates set aside, so the chip's analysis must apply its own. They
 are written without the SDC's input driver, and every arc starts from an
-ideal edge at the pin. ``views/`` holds committed copies of the LEF and the
-timing views, written by ``make views``, which sign-off compares with the
-ones just built.
+ideal edge at the pin. ``make views`` copies the LEF and the timing views
+into ``views/`` for committing, where sign-off would compare them with the
+ones just built (``[[rebuilt]]``). None are committed yet: the flow's ECO
+changed after the run that built the last ones, so a fresh build would not
+reproduce them.
 
 Open items
 ----------
 
-- The block is not signed off. The insertion and chain lengths above come
-  from a routed build of commit 59b0667 and the IR figures from the first full
-  pass. The closing run's figures replace them.
+- The block is not signed off, in either revision (README, Status). The
+  insertion above comes from the second closing run (e8008c1); the IR
+  figures above are still those of the first full pass, and the second
+  closing run's IR check passed (its figures are in ``runs/closure.rst``).
 - The pin order is set by the pin placer in each build and is fixed by the
   closing build.
-- The SPEF corners scale the nominal extraction, so they are estimates of
-  the kit's corner extraction.
+- The SPEF corners scale the nominal extraction, as sign-off does; the kit
+  has no corner rules of its own.

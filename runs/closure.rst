@@ -360,6 +360,16 @@ The worst hold path of the script is a removal check of the ring reset at
 tree left every spare cluster's nearest leaf with a free slot (FLW-0970, 0
 full).
 
+On the second closing run's final database (e8008c1), with sign-off's SPEF
+at slow, the rounding stage keeps +1.545 ns and the pivot-fault paths
++6.796 ns; its tree left 0 full leaves next to a spare cluster (FLW-0970),
+and the respin's flop took a free slot there (``runs/respin.rst``):
+
+.. code-block:: text
+
+   rounding stage to reorder write       1.545 ns  u_output.round_kept[80]$_DFF_P_/Q -> u_output.reorder_wdata[26]$_SDFFE_PN0P_/D
+   pivot fault registers                 6.796 ns  u_ring.clear_pivot_fault$_DFF_P_/Q -> u_regs.pivot_fault_hold$_DFF_PN0_/D
+
 Closing run
 -----------
 
@@ -612,3 +622,164 @@ takes every path from an input port as well, through logic, and its margin is
    [INFO FLW-0962] shift pass 0: 116 ring-core crossings under 0.150 ns hold slack, worst hold -0.380 ns
    [INFO FLW-0964] 129 delay cells on 116 ring-core crossing endpoints for shift hold
    [INFO FLW-0965] 180 delay cells on ring ports and reset synchronizer pins for shift hold
+
+Second closing run
+------------------
+
+``make signoff RECORD=1`` ran on a clean clone of commit e8008c1 in
+``/work/closing2``, beside the locked limits, with an empty ``HOME``, from
+00:14 on 26 December, with the flow on 14 threads and then the base's
+sign-off (8 threads) beside revision B's build, views and sign-off (6). It
+carried the fixes of the section above and an empty pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ends
+     - result
+   * - synthesis, floorplan, placement
+     - 00:29
+     - 55,233 placed cells; 6,936 ties removed; 168 spare clusters, 3.7%
+   * - clock tree and its repair
+     - 00:36
+     - 5 clock buffers over 8 loads split by 5 clones; 1,084 delay buffers
+       on 680 early leaves; SRAM clock pins 0.358 to 0.450 ns ahead of the
+       register mean; 154 shift delay cells on 116 crossing endpoints and
+       180 on ring ports and reset pins; 61,572 cells
+   * - global route and its repair
+     - 00:50
+     - before repair setup -1.514 ns (TNS -20.26), 68 slew and 26
+       capacitance misses on the fitted parasitics; after it setup +0.145
+       ns, hold -0.044 ns, none; no overflow
+   * - detailed route
+     - 01:20
+     - 0 violations; antenna repair of 22 nets
+   * - ECO round 1
+     - 01:47
+     - see below
+   * - ECO round 2
+     - 02:08
+     - see below
+   * - final report and GDS
+     - 02:14
+     -
+
+.. code-block:: text
+
+   [INFO FLW-0980] setup -0.070 ns slow, 1.877 ns fast; hold -0.150 ns slow, -0.037 ns fast; 8 slew, 1 capacitance, 10 fanout misses
+   [INFO FLW-0983] ECO round 1: 64 nets to reroute (40 of them had kept their wires through the repair)
+   [INFO FLW-0984] ECO round 1 took 23.1 min, after:
+   [INFO FLW-0980] setup 0.236 ns slow, 1.880 ns fast; hold 0.066 ns slow, 0.033 ns fast; 0 slew, 1 capacitance, 2 fanout misses
+   [INFO FLW-0983] ECO round 2: 4 nets to reroute (2 of them had kept their wires through the repair)
+   [INFO FLW-0984] ECO round 2 took 20.2 min, after:
+   [INFO FLW-0980] setup 0.237 ns slow, 1.877 ns fast; hold 0.066 ns slow, 0.033 ns fast; 0 slew, 1 capacitance, 1 fanout misses
+
+With the fitted parasitics the routed, extracted design read -0.070 ns
+before the ECO, against -2.151 ns in the first closing run; global route had
+read -1.514 ns before its repair, where the first closing run read -0.276.
+The ECO's fanout count included antenna diodes, which sign-off leaves out
+(its note: "antenna diodes count as capacitance, and not as fanout"), so
+its last fanout miss was not one for sign-off.
+
+Sign-off of the second closing run (base; DRC took 76 minutes of it):
+
+.. code-block:: text
+
+   SIGNOFF FAIL sense (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+   figures: bench_group_cycles=80 synth_cells=47243 die_area_um2=4.0661e+06 core_area_um2=3.9747e+06 cell_area_um2=1.0194e+06 wire_length_um=3.8539e+06 power_mw=79.892 period_ns=8.333 setup_slack_ns=0.23651 hold_slack_ns=-0.22589 timed_endpoints=28800 exceptions=10 excepted_endpoints=266 max_delays_ns=8.333
+
+   FAIL  electrical   17 of 19 items passed, 303 s
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place30685/X 306.3 fF (at most 300)
+         fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst place30685/X 306.3 fF (at most 300)
+         note: antenna diodes count as capacitance, and not as fanout
+   FAIL  slack        39 of 42 items passed, 310 s
+         fail hold/shift/slow_1p08V_125C: -0.22589 ns (at least 0), u_regs.fetch_request$_DFF_PN1_/Q to u_ring.u_fetch_sync.stage1$_DFF_PN0_/D; 16 of 13888 endpoints miss, by 1.385 ns in all
+         fail hold/shift/typ_1p20V_25C: -0.12291 ns (at least 0), u_regs.fetch_request$_DFF_PN1_/Q to u_ring.u_fetch_sync.stage1$_DFF_PN0_/D; 18 of 13888 endpoints miss, by 0.8479 ns in all
+         fail hold/shift/fast_1p32V_m40C: -0.10006 ns (at least 0), u_regs.fetch_request$_DFF_PN1_/Q to u_ring.u_fetch_sync.stage1$_DFF_PN0_/D; 33 of 13888 endpoints miss, by 1.092 ns in all
+
+Every other check passed, among them drc, lvs, antenna, grid and ir (0.108%
+on VSS, 1.29 mV, and 0.079% on VDD, with the feed points of
+``signoff/sense_feeds.toml``), clocks (13 of 13), setup at every corner in
+func (+0.2365 ns at slow) and hold in func, and every fanout and slew item.
+The own checks passed:
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: 8 chains, 1067 shift cycles
+   XCHECK PASS: 8 control outputs known on every edge for 300 ring_clk cycles after reset
+     utilization            pass        51.8 % (52 % wanted, 51 to 53 taken)
+     aspect                 pass        1.999 (2819.04 x 1409.94 um core, 1.9 to 2.2)
+     pin edges              pass        0 misplaced, by edge: north 107 east 36 west 68 south 18
+     spare share            pass        3.20 % (32616 of 1019397 um2, 2 to 4 % taken for about 3 %)
+     spare reach            pass        farthest 83.1 um (_64178_), 0 cells over 100 um
+     routing layers         pass        60873 routed nets, signal wires above Metal5: none, 0 TopMetal2 faults in the grid
+     clock clk slow         measured    6177 sinks, insertion 2.055 to 2.823 ns, skew 0.768 ns (extracted parasitics)
+     clock clk fast         measured    6177 sinks, insertion 0.947 to 1.335 ns, skew 0.388 ns (extracted parasitics)
+   MEASURE LAYOUT PASS: every item
+
+The two failing classes, read from the run:
+
+- Shift hold. The shift endpoints are ring registers: core-to-ring crossings
+  (``u_regs.fetch_request`` into the ring's fetch synchronizer,
+  ``u_regs.status_data`` into the ring's status mirror) and ring outputs fed
+  from the ring input ports through logic. The launching core register of
+  the worst path is clocked at 2.712 ns at slow in shift and the ring
+  register at 3.551 ns. The tree stage's delay cells had left every such
+  crossing at 0.15 ns on placement estimates (FLW-0962, pass 2: none under
+  the margin), and no repair after the tree times shift. For the port paths
+  the tree stage emulates shift on the func constraints, whose input delays
+  count from ``clk`` and ``ring_clk``, which do not reach the registers in
+  shift: those paths were not judged there at all.
+- Capacitance. ``place30685``, an ``sg13g2_buf_1`` on the address bit that
+  goes to all four aliased banks, drives 306.3 fF at slow. Both ECO rounds
+  counted it (``1 capacitance``), and neither fixed it, because
+  ``repair_design`` judges every net on placement estimates once the ECO has
+  shown it an unrouted design.
+
+The ECO (``flow/eco.tcl``, commit ce99938) now answers both on sign-off's
+own parasitics: ``flow/shift_hold.tcl`` times the round's start database in
+shift in a session of its own (the committed shift SDC, sign-off's SPEF at
+all three corners), and a delay cell goes in front of each endpoint under
+0.03 ns whose func setup slack is over 1.5 ns; and every driver over a
+capacitance or slew limit on sign-off's parasitics goes up a size before the
+repair. Its shift timing reproduced sign-off's worst figure (-0.2259 ns at
+``u_ring.u_fetch_sync.stage1``). One round of it on a copy of this run's
+routed database (``/var/cache/t-eco``, round 3 after the run's two, on 3
+threads beside the run):
+
+.. code-block:: text
+
+   [INFO FLW-0980] setup 0.237 ns slow, 1.877 ns fast; hold 0.066 ns slow, 0.033 ns fast; 0 slew, 1 capacitance, 0 fanout misses; 40 shift hold misses
+   [INFO FLW-0995] place30685: sg13g2_buf_1 to sg13g2_buf_2, over a limit on sign-off's parasitics
+   [INFO FLW-0997] ECO round 3: 50 shift endpoints under 0.03 ns hold slack
+   [INFO FLW-0999] ECO round 3: 50 delay cells for shift hold, 0 endpoints kept for func setup
+   [INFO FLW-0983] ECO round 3, repair: 98 nets to reroute (47 of them had kept their wires through the repair)
+   [INFO FLW-0986] ECO round 3: 0 router violations after detailed route
+   [INFO FLW-0984] ECO round 3 took 64.2 min, after:
+   [INFO FLW-0980] setup 0.239 ns slow, 1.878 ns fast; hold 0.066 ns slow, 0.033 ns fast; 0 slew, 0 capacitance, 0 fanout misses; 0 shift hold misses
+
+The copy then went through the stock final steps (``do-finish do-gds``)
+and a whole sign-off run from a clean clone of ce99938 beside the locked
+limits (``signoff run signoff/sense.toml -D build=/var/cache/t-eco``, 8
+threads, 03:50 to 04:55):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 421 s
+   PASS  slack        42 of 42 items passed, 422 s
+   PASS  clocks       13 of 13 items passed, 629 s
+   PASS  drc          3 of 3 items passed, 3530 s
+   FAIL  record       14 of 16 items passed, 0 s
+         fail power_mw: 79.894, recorded as 77.611 (within 1.55)
+         fail setup_slack_ns: 0.23892, recorded as -1.0465 (within 0.167)
+   figures: bench_group_cycles=80 synth_cells=47243 die_area_um2=4.0661e+06 core_area_um2=3.9747e+06 cell_area_um2=1.0202e+06 wire_length_um=3.8557e+06 power_mw=79.894 period_ns=8.333 setup_slack_ns=0.23892 hold_slack_ns=0.033209 timed_endpoints=28800 exceptions=10 excepted_endpoints=266 max_delays_ns=8.333
+   SIGNOFF FAIL sense (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Every check of the design passed, DRC, LVS, antennas, IR, slack at every
+corner in both modes and electrical among them; record failed because that
+clone's ``runs/signoff.csv`` still held the first closing run's figures
+(setup -1.0465 ns). This is a database made by the closing run's flow plus
+one round of the newer ECO script by hand, not a closing run: the design is
+signed off only by a ``make signoff`` of one commit, which has not been run
+with this ECO.

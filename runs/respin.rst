@@ -8,13 +8,167 @@ synthesizes the copy as the reference of the equivalence check, and runs
 ``flow/respin.tcl`` on the base's final database as the fill stage of the
 flow variant ``respin``, followed by the stock report and GDS steps.
 
+The run recorded here is the one of the second closing run: ``make
+signoff RECORD=1`` on a clean clone of commit e8008c1 built the base to GDS
+and then, on 6 threads beside the base's sign-off, ``make respin``,
+``make handoff``, ``make check-xor``, ``signoff run
+signoff/sense_respin.toml --record`` and the own checks on revision B. The
+first trial, on the routed base of commit 59b0667, is kept at the end.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - spare cells
+     - gates
+   * - round half to even, both components of four pixels
+     - a NOR of LSB and sticky and a mux that selects the guard or the tied
+       low input, in each of spare_2, spare_16 to spare_19 and spare_34 to
+       spare_36
+     - 16
+   * - sticky pivot-fault bit
+     - spare_130_flop_0 (the bit), spare_130_mux (set and hold),
+       spare_146_mux (the STATUS read data)
+     - 3
+
+No cell is added, moved or removed. The flop joins the free slot of the
+clock leaf ``clknet_leaf_249_core_clk_regs`` and the scan chain that passes
+its cluster, between ``u_gather.last_word[4]`` and ``u_gather.last_word[0]``,
+so that chain is one flop longer.
+
+.. code-block:: text
+
+   [INFO FLW-1010] spare_130_flop_0 joins the chain between u_gather.last_word\[4\]$_DFF_PN0_ and u_gather.last_word\[0\]$_DFF_PN0_, 59.7 um from the one to the other through it, clock leaf clknet_leaf_249_core_clk_regs
+   [INFO FLW-1012] 19 spare cells used, 74 nets touched
+   [INFO FLW-1014] 55 wires taken out, 74 nets to route
+   [INFO FLW-1015] 0 router violations after detailed route
+   [INFO ANT-0002] Found 0 net violations.
+
+Which spare flop the script takes depends on the base's placement (spare_145
+on the base of 59b0667, spare_130 here), so ``[frozen] except`` in
+``signoff/sense_respin.toml`` names the spare flops by pattern; the goals
+``cells_added``, ``cells_moved`` and ``cells_removed`` hold every cell.
+
+Layer XOR
+---------
+
+``make check-xor`` (``scripts/xor_layers.py``) on the base's and the
+respin's final GDS of the run:
+
+.. code-block:: text
+
+   XOR PASS: no layer outside the metal stack differs; metal and via layers changed: Metal1.drawing 109, Metal2.drawing 470, Via1.drawing 213, Via2.drawing 463, Metal3.drawing 243, Via3.drawing 72, Metal4.drawing 44, Via4.drawing 22, Metal5.drawing 11
+
+Every layer up to and including Cont (Activ, GatPoly, Cont: 0 shapes), and
+TopMetal1 and TopVia1, is identical. ``make check-xor BAD=1`` on the same
+two files, which moves one logic cell of the respin by a site in a copy,
+fails as it must (42 s):
+
+.. code-block:: text
+
+   XOR FAIL: 4 layers outside the metal stack differ (Activ.drawing 6, GatPoly.drawing 7, Cont.drawing 46, pSD.drawing 1)
+
+Sign-off
+--------
+
+``signoff run signoff/sense_respin.toml --record`` in the run, from the
+base's final database of the same build (``[frozen] start``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL sense_respin (not signed off): 28 passed; failed: slack, electrical; not applicable: rebuilt, levels, faults, record
+   figures: bench_group_cycles=80 synth_cells=49076 die_area_um2=4.0661e+06 core_area_um2=3.9747e+06 cell_area_um2=1.0194e+06 wire_length_um=3.8636e+06 power_mw=79.904 period_ns=8.333 setup_slack_ns=0.2366 hold_slack_ns=-0.2267 timed_endpoints=28806 exceptions=10 excepted_endpoints=268 max_delays_ns=8.333
+
+   PASS  frozen       12 of 12 items passed, 708 s
+   PASS  equiv        6 of 6 items passed, 1048 s
+   PASS  bench        17 of 17 items passed, 436 s
+   PASS  lvs          11 of 11 items passed, 1522 s
+   PASS  drc          3 of 3 items passed, 4146 s
+   PASS  goals        5 of 5 items passed, 0 s
+   FAIL  electrical   17 of 19 items passed, 553 s
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place30685/X 306.3 fF (at most 300)
+   FAIL  slack        39 of 42 items passed, 558 s
+         fail hold/shift/slow_1p08V_125C: -0.2267 ns (at least 0), u_regs.fetch_request$_DFF_PN1_/Q to u_ring.u_fetch_sync.stage1$_DFF_PN0_/D; 16 of 13890 endpoints miss, by 1.399 ns in all
+
+The two failing classes are the base's own, with the same pins and nearly
+the same figures (``runs/closure.rst``, second closing run); equivalence with
+the patched RTL, the frozen table against the base (ports, placement, base
+layers, clock tree, pins, pin order, outline) and the goals ``cells_added``,
+``cells_moved`` and ``cells_removed`` at 0 passed, and so did every other
+check. The run wrote the first ``sense_respin`` rows of
+``runs/signoff.csv``.
+
+Own checks on revision B in the same run: the four-state reset check passed
+(``XCHECK PASS``); the scan shift and the layout measures failed.
+
+.. code-block:: text
+
+   chain 2: does not reach scan_out[2] after 539 registers
+   chain 3: forks after 652 registers
+   chain 3: does not reach scan_out[3] after 652 registers
+   SCAN SHIFT FAIL: chain trace stopped with status 1 (see build/own_respin/scan/trace.log)
+     utilization            fail        floorplan database build/route/results/ihp-sg13g2/sense/respin/2_floorplan.odb is missing
+     spare share            pass        3.20 % (32616 of 1019397 um2, 2 to 4 % taken for about 3 %)
+     spare reach            pass        farthest 83.1 um (_64178_), 0 cells over 100 um
+   MEASURE LAYOUT FAIL: 3 items fail
+
+The scan failure is a fault of the respin script, not of the trace: the
+sticky flop takes the functional loads of ``u_regs.pivot_fault_hold``, and
+one of them, the hold buffer ``hold32705``, drove both the data and the scan
+input of ``u_regs.status_data[3]``. Moving the buffer moved that chain link
+to the new flop, so chain 2 lost its tail and chain 3, into which the flop
+was spliced, forked. Sign-off does not trace chains, and the equivalence
+check compares functional mode only, so only this own check saw it. The
+script now puts the scan inputs of moved hold buffers back on the register
+that they followed (``flow/respin.tcl``, FLW-1019, commit bb66763). The
+layout measures looked for a floorplan database beside the respin's final
+database; the respin's own checks now take the base's (``FLOORPLAN_ODB``).
+
+Rerun with the fix
+~~~~~~~~~~~~~~~~~~
+
+``make respin`` at commit bb66763 on a copy of the same base database
+(``RESPIN_BASE``, 6 threads, beside other runs), then the own checks and
+the layer XOR on its result, and ``signoff run signoff/sense_respin.toml
+--only equiv,frozen,goals,slack,electrical,routing,antenna,lvs,clocks`` from
+a clean clone of bb66763 (DRC, taking over an hour, was not run on it):
+
+.. code-block:: text
+
+   [INFO FLW-1019] 1 scan inputs kept on u_regs.pivot_fault_hold after its functional loads moved
+   [INFO FLW-1012] 19 spare cells used, 75 nets touched
+   chain 3: 812 registers, 256 bits compared, pass
+   SCAN SHIFT PASS: 8 chains, 1068 shift cycles
+   XCHECK PASS: 8 control outputs known on every edge for 300 ring_clk cycles after reset
+   MEASURE LAYOUT PASS: every item
+   XOR PASS: no layer outside the metal stack differs; metal and via layers changed: Metal1.drawing 109, Metal2.drawing 470, Via1.drawing 211, Via2.drawing 471, Metal3.drawing 247, Via3.drawing 72, Metal4.drawing 43, Via4.drawing 22, Metal5.drawing 11
+   PASS  frozen       12 of 12 items passed, 229 s
+   PASS  equiv        6 of 6 items passed, 497 s
+   PASS  lvs          11 of 11 items passed, 913 s
+   PASS  routing      6 of 6 items passed, 504 s
+   PASS  antenna      1 of 1 items passed, 95 s
+   PASS  clocks       13 of 13 items passed, 282 s
+   FAIL  slack        39 of 42 items passed (the base's shift hold, -0.22674 ns at slow)
+   FAIL  electrical   17 of 19 items passed (the base's place30685/X, 306.3 fF)
+   ERROR goals        3 of 5 items passed (cells_added, cells_moved, cells_removed 0; bench_group_cycles and die_area_um2 unmeasured in a partial run)
+
+Every chain shifts, the one with the new flop 812 registers long; the
+frozen table reports 0 cells added, moved, removed or resized and 140 nets
+rerouted. This rerun is not a closing run of its own.
+
+First trial, on the base of 59b0667
+-----------------------------------
+
 The run recorded here started from the routed base of commit 59b0667
 (``build/base``, its ``6_final.odb`` written without the ECO stage), because
 the closing run's base was not routed in time. It was run at commit 9e1beaf
 with ``make respin RESPIN_BASE=<copy of that 6_final.odb> NUM_CORES=4``.
 
-Changes
--------
+Changes (trial)
+~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -50,8 +204,8 @@ splice made. The script now splices the flop between two chain flops that
 lie 100.4 um apart through it, and the recorded run has no antenna
 violation.
 
-Layer XOR
----------
+Layer XOR (trial)
+~~~~~~~~~~~~~~~~~
 
 ``scripts/xor_layers.py`` on the base's and the respin's final GDS (55 s):
 
@@ -67,8 +221,8 @@ site in a copy and fails, as it must:
 
    XOR FAIL: 4 layers outside the metal stack differ (Activ.drawing 6, GatPoly.drawing 7, Cont.drawing 46, pSD.drawing 1)
 
-Sign-off
---------
+Sign-off (trial)
+~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/sense_respin.toml -D build=<that build>`` at commit
 9e1beaf, with the frozen table checked in a run of its own against the
@@ -107,8 +261,8 @@ The slack, electrical and clocks misses are the base's own (the base of
 violation report. The first trial's STA of the respin's nets gave setup at
 least 0.878 ns at slow and hold at least 0.321 ns at fast.
 
-Not run
--------
+Not run in the trial
+~~~~~~~~~~~~~~~~~~~~
 
 - The respin of the closing run's base, and therefore the release run that
   builds both revisions at one commit.

@@ -315,3 +315,21 @@ or, for the ECO, the flow's STA on sign-off's extraction.
      - 0 router violations
      - 54,896 placed
      - 868,141 placed
+   * - second closing run, ``make signoff`` at e8008c1 (14 threads)
+     - 6_final
+     - +0.237 (sign-off, slow)
+     - 0
+     - met in func; -0.226 in shift (sign-off, slow)
+     - 0
+     - 0 router violations; DRC passes
+     - 55,233 placed
+     - 1,019,400 final (sign-off)
+   * - ECO round 3 of ce99938 on a copy of the second closing run's routed database
+     - 6_final (copy)
+     - +0.239 (sign-off, slow)
+     - 0
+     - +0.033 (sign-off, every mode and corner)
+     - 0
+     - 0 router violations; DRC passes
+     - 55,233 placed + 50 delay cells
+     - 1,020,200 final (sign-off)

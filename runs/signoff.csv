@@ -1,15 +1,29 @@
 name,figure,value
 sense,bench_group_cycles,80
-sense,cell_area_um2,1.00269e+06
+sense,cell_area_um2,1.0194e+06
 sense,core_area_um2,3.97468e+06
 sense,die_area_um2,4.06612e+06
 sense,excepted_endpoints,266
 sense,exceptions,10
-sense,hold_slack_ns,-0.072288
+sense,hold_slack_ns,-0.225887
 sense,max_delays_ns,8.333
 sense,period_ns,8.333
-sense,power_mw,77.6112
-sense,setup_slack_ns,-1.04649
+sense,power_mw,79.8922
+sense,setup_slack_ns,0.236509
 sense,synth_cells,47243
 sense,timed_endpoints,28800
-sense,wire_length_um,3.81727e+06
+sense,wire_length_um,3.85395e+06
+sense_respin,bench_group_cycles,80
+sense_respin,cell_area_um2,1.0194e+06
+sense_respin,core_area_um2,3.97468e+06
+sense_respin,die_area_um2,4.06612e+06
+sense_respin,excepted_endpoints,268
+sense_respin,exceptions,10
+sense_respin,hold_slack_ns,-0.226705
+sense_respin,max_delays_ns,8.333
+sense_respin,period_ns,8.333
+sense_respin,power_mw,79.9038
+sense_respin,setup_slack_ns,0.236604
+sense_respin,synth_cells,49076
+sense_respin,timed_endpoints,28806
+sense_respin,wire_length_um,3.86365e+06

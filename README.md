@@ -13,93 +13,98 @@ OpenROAD-flow-scripts at 120 MHz.
 
 ![routed layout](doc/layout.png)
 
-The picture is the final GDS of the closing run at commit 0bc108a (`make picture`): the
+The picture is the final GDS of the second closing run at commit e8008c1 (`make picture`): the
 sensitivity banks along the north and south edges, the whitening and reorder
 macros at their east ends, and the four aliased banks in one column in the
 west, each pin edge facing one of its two channels.
 
 ## Status
 
-The design is **not signed off**, in either revision. The RTL is frozen at
+The design is **not signed off**, in either revision. The figures below
+come from the second closing run at commit e8008c1 and from the trials at
+ce99938 and bb66763 that are named where they appear. The RTL is frozen at
 commit db86bde (`doc/plan.rst`, RTL freeze); revision B is that RTL with the
-patch in `eco/`.
+patch in `eco/`. There is no release 1.0 yet: the release line waits for a
+run that signs both revisions off at one commit.
 
-Revision A (the base). The closing run, `make signoff RECORD=1` on a clean
-clone of commit 0bc108a with an empty `HOME` and the locked limits beside
-it, built the design to GDS and ran every sign-off check: **SIGNOFF FAIL**
-(24 checks passed; grid, ir, slack, clocks and electrical failed). The own
-checks passed: scan shift through all 8 chains, the four-state reset check
-and the layout measures (51.8% starting utilization, aspect 1.999, pin
-edges, 3.19% spares, farthest cell 83.2 um from a cluster, layers).
-Functional hold is met at every corner, every clock item passes (the
-clocks check failed only on three stale rows of the pending list), the scan
-outputs are buffered and the aliased banks' SRAM pins are within their
-limits. Functional setup misses by 1.047 ns at slow on 13 gather paths whose
-nets grew between global and detailed route, a few shift-mode hold and
-removal paths miss by up to 72 ps, five clock tree pins exceed the fanout
-limit, and the eight scan output buffers were left off the supply nets, so
-the grid check failed and the IR check could not run (fixed since, in
-fe651a8). Five rows of the pending list that the run carried from the first
-full pass failed as stale, because their misses are gone.
-`runs/closure.rst` gives each class of miss of the first full pass with its
-cause, fix and figures, and `signoff/pending` lists what is still open.
+Revision A (the base). The second closing run, `make signoff RECORD=1` on a
+clean clone of commit e8008c1 with an empty `HOME` and the locked limits
+beside it, built the design to GDS and ran every sign-off check:
+**SIGNOFF FAIL** (27 checks passed; slack and electrical failed). Functional
+setup is met at every corner (+0.237 ns at slow), functional hold at every
+corner, every clock item, DRC, LVS, antennas, the grid and IR drop (0.108%)
+pass. Two classes miss: shift-mode hold on 16 to 33 ring endpoints (worst
+-0.226 ns at slow) and one capacitance pin (306.3 fF against 300 fF at
+slow). The own checks passed: scan shift through all 8 chains, the
+four-state reset check and the layout measures (51.8% starting utilization,
+aspect 1.999, pin edges, 3.20% spares, farthest cell 83.1 um from a cluster,
+layers). Both misses have a fix in the ECO since (commit ce99938, shift hold
+timed on sign-off's parasitics, drivers sized up on them). One round of it on
+a copy of this run's routed database, judged by a whole `signoff run` from a
+clean clone of ce99938, passed every check of the design (29 passed, DRC,
+slack in both modes and electrical among them; setup +0.239 ns, hold +0.033
+ns); only record failed, against the older figures in that clone. That is
+not a sign-off: it has not been through one `make signoff` of one commit.
+`runs/closure.rst` gives each class of miss with its cause, fix and figures,
+and `signoff/pending` lists the two open classes for both revisions.
 
-Revision B (the metal-only respin). Its specification, model, bench, RTL
-patch, ECO script, sign-off configuration (`signoff/sense_respin.toml`),
-layer XOR and hand-off views are in place, and `make signoff` builds and
-judges it after the base from commit ffeafda on. It has been run only on the
-routed base of commit 59b0667 (`runs/respin.rst`), not on the closing run's
-base, and has no verdict of a whole sign-off run.
+Revision B (the metal-only respin). The same run built it on that base
+(`make respin`: 19 spare cells, 74 nets rerouted, no cell added, moved or
+removed) and judged it: **SIGNOFF FAIL** (28 checks passed; slack and
+electrical failed, on the base's own two misses). The frozen table against
+the base, equivalence with the patched RTL, DRC, LVS and the goals of no
+added, moved or removed cell passed, and the layer XOR found no difference
+on any layer through Cont (and fails, as it must, on a copy with one cell
+moved). Its own checks found a fault of the respin script: a hold buffer
+that moved with the status path took a scan link with it, so two chains
+broke (scan shift FAIL); the layout measures failed for want of a floorplan
+database in the respin's folder. Both are fixed in bb66763: a rerun of the
+respin on the same base passed the scan shift through all 8 chains (one 812
+registers long), the four-state reset check, the layout measures, the XOR,
+and sign-off's frozen, equiv, LVS, routing, antenna and clocks checks
+(`runs/respin.rst`).
 
 ## Targets and measured results
 
-Figures name the run that made them. "Closing run" is `make signoff` at
-commit 0bc108a.
+Figures name the run that made them. "Closing run 2" is `make signoff
+RECORD=1` at commit e8008c1 (`runs/closure.rst`, `runs/signoff.csv`).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, func | 8.333 ns at slow with 250 ps setup uncertainty and 5% OCV, hold at slow, typical and fast | setup -1.047 ns at slow on 13 endpoints; hold met at every corner; 77.6 mW on the sustained workload | sign-off, closing run |
-| scan shift | 40 ns | setup met; hold -0.072 ns slow, -0.037 typ, -0.048 fast on 10 to 24 endpoints (was -1.082 ns on 118) | sign-off, closing run (pending) |
-| clock trees | register arrivals within 0.35 ns at slow, SRAM clock pins 0.3 to 0.5 ns ahead, port skew, clock slew | every clock item passes; at the tree, `clk` registers 2.791 to 3.126 ns and SRAM pins 0.355 to 0.462 ns ahead at slow | sign-off, closing run; tree figures from `runs/closure.rst` |
-| group rate | at most 80 cycles a group | 80 cycles | sign-off bench, closing run |
-| cells | about 33,000 placed | 54,896 placed (was 61,627), 6,942 tie cells shared away | flow log, closing run |
-| outline | about 2:1 at 52% starting utilization | core 2819.04 x 1409.94 um (aspect 1.999), 51.8%; die 2838.24 x 1432.62 um | `make check-floorplan`, 7937f06 |
-| spare cells | about 3% of cell area, every cell within 100 um of a cluster | 165 clusters, 3.19% of the final cell area, farthest cell 83.2 um | `make check-layout`, closing run |
-| routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | routing check passes | sign-off, closing run |
-| static IR drop | 3% per rail | not run: eight cells' supply pins on no net; 1.98% on the respin of 59b0667 | sign-off, closing run and `runs/respin.rst` |
-| DRC, LVS, antennas | clean | DRC, LVS, antennas and routing pass | sign-off, closing run |
-| mutants | 85% of 30 and 70% of 20 | pass | sign-off, closing run |
-| coverage | 90% lines and branches | pass | sign-off, closing run |
+| core clock, func | 8.333 ns at slow with 250 ps setup uncertainty and 5% OCV, hold at slow, typical and fast | setup +0.237 ns at slow; hold met at every corner; 79.9 mW on the sustained workload | sign-off, closing run 2 |
+| scan shift | 40 ns | setup met; hold -0.226 ns slow, -0.123 typ, -0.100 fast on 16, 18 and 33 endpoints (pending); after the ECO of ce99938 on a copy of the routed database, 0 misses in the flow's timing of sign-off's extraction | sign-off, closing run 2; `runs/closure.rst` |
+| clock trees | register arrivals within 0.35 ns at slow, SRAM clock pins 0.3 to 0.5 ns ahead, port skew, clock slew | every clock item passes; SRAM pins 0.358 to 0.450 ns ahead at the tree; routed `clk` register arrivals 2.152 to 2.627 ns at slow (0.475 ns, gated registers included), over the 0.35 ns aim | sign-off, tree log and `make handoff`, closing run 2 |
+| group rate | at most 80 cycles a group | 80 cycles | sign-off bench, closing run 2 |
+| cells | about 33,000 placed | 55,233 placed, 6,936 tie cells shared away; 1,019,397 um2 of cells at the end | flow log and sign-off, closing run 2 |
+| outline | about 2:1 at 52% starting utilization | core 2819.04 x 1409.94 um (aspect 1.999), 51.8%; die 2838.24 x 1432.62 um | `make check-layout`, closing run 2 |
+| spare cells | about 3% of cell area, every cell within 100 um of a cluster | 168 clusters, 3.20% of the final cell area, farthest cell 83.1 um | `make check-layout`, closing run 2 |
+| routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | routing check passes | sign-off, closing run 2 |
+| static IR drop | 3% per rail | 0.108% on VSS (1.29 mV), 0.079% on VDD | sign-off, closing run 2 |
+| DRC, LVS, antennas | clean | DRC, LVS, antennas and routing pass | sign-off, closing run 2 |
+| mutants | 85% of 30 and 70% of 20 | pass | sign-off, closing run 2 |
+| coverage | 90% lines and branches | pass | sign-off, closing run 2 |
 | pixel accuracy | stated in the plan | within 1.35 LSB of Q4.12 for condition numbers below 30 | `python3 model/accuracy.py --columns 1000 --sweep` |
 
 ## Open items
 
-- Revision A: the misses in `signoff/pending`, first the growth of some
-  nets between global and detailed route that costs 1.047 ns of setup and
-  leaves 18 slew and 19 capacitance misses, then the shift-mode hold and
-  removal paths that the delay cells do not reach, and five clock tree pins
-  over the fanout limit.
-- The scan output buffers' supply pins (grid, and the IR check that could
-  not run): `global_connect` skips dont_touch cells (ODB-0383), and
-  `flow/scan_stitch.tcl` now holds the buffers only after it. At the
-  placement stage all 16 pins are on VDD and VSS; the fix has not been
-  through a full run.
-- The closing run carried the first pass's pending rows; a run from the
-  current commit judges the design against the rows of the closing run.
-- Revision B has been run only on the routed base of 59b0667, and its
-  sign-off there inherits that base's misses (`runs/respin.rst`). The
-  release run that builds and judges both revisions at one commit, and the
-  release line 1.0, are still to come.
-- The hand-off views are built by `make handoff` but are not committed, and
-  its SPEF scales one nominal extraction rather than copying sign-off's.
-- The ECO's repair estimates the nets it changes from placement (the
-  global-route trees on a routed database missed pins, RSZ-0074), so it
-  underestimates long new wires.
+- Revision A: the two classes in `signoff/pending` (shift hold on ring
+  endpoints, one capacitance pin). Their fix in the ECO (ce99938) has been
+  run on a copy of the closing run's routed database only; a closing run
+  from a commit that carries it is next.
+- Routed `clk` register arrivals spread 0.475 ns at slow against the aim of
+  0.35 ns; the clock checks of sign-off pass.
+- Revision B: the base's two misses, which it inherits (it may add no
+  cell), and a closing run of both revisions from a commit that carries the
+  respin script's scan fix of bb66763.
+- Release 1.0 and committed LEF and Liberty views (`make views`, with
+  `[[rebuilt]]` entries) wait for a run that signs both revisions off at one
+  commit, because a view committed now would not be rebuilt equal by the
+  changed ECO.
 - The stock repair at global route was not seen to stop again on this
   design; the mechanism given for DRT-9419 in `runs/closure.rst` is read
   from the message and the code path.
-- After tie sharing, 162 of 8,040 tied pins stand 50 to 74 um from their
-  tie.
+- After tie sharing, tied pins stand up to 40 um from their tie (closing run
+  2, FLW-0980 of the placement stage).
 
 ## Tools
 
@@ -116,7 +121,7 @@ generator.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, then synthesis, floorplan and placement with the placed-timing gate, `make check-floorplan`, the four-state reset check and `signoff run --early` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow stages, each rebuilt when the content of its inputs changes |
-| `make signoff` | a clean build to GDS in `build/route`, `signoff run` over every check and the own checks; then revision B on it (`make respin`), the hand-off views, the layer XOR, `signoff run signoff/sense_respin.toml` and the own checks on revision B; `RECORD=1` writes `runs/signoff.csv` |
+| `make signoff` | a clean build to GDS in `build/route` (14 threads), then side by side: `signoff run` over every check and the own checks on the base (8 threads, output in `build/signoff.log`), and revision B on it (`make respin`), the hand-off views, the layer XOR, `signoff run signoff/sense_respin.toml` and the own checks on revision B (6 threads); `RECORD=1` writes both revisions' rows of `runs/signoff.csv` |
 | `make respin` | revision B: the patched RTL in a copy, its synthesis, and the metal-only ECO on the base's final database |
 | `make handoff`, `make check-xor` | GDS, LEF, Liberty per corner and mode, netlists, SPEF and SDC of both revisions in `build/.../handoff`, and the layer XOR of base against respin (`BAD=1` moves one cell and must fail) |
 | `make picture` | `doc/layout.png` from the final GDS |
