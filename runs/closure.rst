@@ -783,3 +783,58 @@ clone's ``runs/signoff.csv`` still held the first closing run's figures
 one round of the newer ECO script by hand, not a closing run: the design is
 signed off only by a ``make signoff`` of one commit, which has not been run
 with this ECO.
+
+Routed register spread
+----------------------
+
+The tree stage aimed the ``clk`` registers at a spread under 0.35 ns at
+slow, and the second closing run's routed database spread them over
+0.475 ns. Both databases of that run were timed at slow in func, each
+register's clock pin read once with propagated clocks, SRAMs left out: the
+tree's database (``4_cts.odb``) on the flow's own placement estimate
+(``flow/set_rc.tcl``), the final database on sign-off's extraction of ECO
+round 2's start (``eco_parasitics/round_2``). These are analysis sessions on
+that run's files, beside the third closing run, and not part of the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (6,163 registers on ``clk``, slow)
+     - tree, placement estimate
+     - routed, extracted
+   * - least / mean / most (ns)
+     - 2.897 / 3.004 / 3.250
+     - 2.445 / 2.692 / 2.920
+   * - spread (ns)
+     - 0.352
+     - 0.475
+   * - routed less estimated, per register (ns)
+     - 
+     - -0.498 to -0.058, mean -0.313, standard deviation 0.069
+   * - the same, registers at x 0 to 500 um / 2,500 to 3,000 um
+     -
+     - -0.271 / -0.386
+   * - the same, 244 registers under 2.55 ns routed / 198 over 2.85 ns
+     -
+     - -0.413 / -0.161
+
+The estimate was 0.31 ns late on average, and unevenly so: the spread is
+what the estimate's error left after the tree had balanced the registers on
+it. The error is in the clock wires. ``flow/set_rc.tcl`` keeps the kit's
+clock-wire figures (2.486 ohm and 0.145 fF per um), to which the tree was
+built, while the router laid the 3,150 clock nets (182 mm) on Metal2 23.5%,
+Metal3 50.0%, Metal4 13.2% and Metal5 13.3% of their length (read from that
+run's ``6_final.def``). With the kit's layer resistances and the fitted
+capacitances of ``flow/set_rc.tcl`` that mix gives 1.54 ohm and 0.159 fF per
+um: the estimate's resistance is 1.6 times the routed one, so every long
+clock wire read slow, the more so the longer it was. On the clock input, for
+one, the estimate gave the ``clk`` port's wire 0.399 ns and the extraction
+0.240 ns. The error grew from west to east (last table row but one); its
+placement by branch was not traced further.
+
+The fix that this gives, not yet run: clock wires at 1.54 ohm and
+0.159 fF per um (times 1.12 at slow and 0.88 at fast, as for signal wires),
+so that the tree and its trim buffers balance the registers on the wires
+that the router lays. It changes every clock arrival of the flow, so it
+waits for a closing run of its own; the sign-off clock checks pass without
+it (13 of 13 in the second closing run).
