@@ -104,6 +104,19 @@ proc is_buffer {inst} {
   return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
 }
 
+# The gate behind a register's data pin, through the buffers and delay cells that hold repair and the
+# ECO's shift hold cells put in front of it (on the base of 8310858, eco_shift_1_28 stood between the
+# clear bit's AND and u_ring.clear_pivot_fault).
+proc logic_driver {net} {
+  set inst [driver $net]
+  while {$inst ne "NULL" && [is_buffer $inst]} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set inst [driver [$input getNet]]
+  }
+  return $inst
+}
+
 proc scan_only {inst} {
   set net [[$inst findITerm X] getNet]
   if {$net eq "NULL"} { return 0 }
@@ -353,7 +366,7 @@ set length_mirror [register "u_ring.mirror_length_error"]
 set read_flop [register "u_ring.ring_out_data\[1\]"]
 set mirror_net [pin_net $mirror Q]
 
-set gate [driver [pin_net $clear D]]
+set gate [logic_driver [pin_net $clear D]]
 if {![regexp {^sg13g2_and\d_} [[$gate getMaster] getName]]} { utl::error FLW 1008 "[$gate getName] is no AND" }
 set gate_inputs {}
 set mirror_pin ""
@@ -375,7 +388,7 @@ foreach iterm [functional_loads [pin_net $length_mirror Q]] {
 if {$status_decode eq ""} { utl::error FLW 1009 "the STATUS decode was not found" }
 connect $gate $mirror_pin [lindex $gate_inputs 0]
 
-set select [driver [pin_net $read_flop D]]
+set select [logic_driver [pin_net $read_flop D]]
 if {![regexp {^sg13g2_mux2_} [[$select getMaster] getName]]} { utl::error FLW 1008 "[$select getName] is no mux" }
 set read_value [pin_net $select A1]
 set prefix [nearest_cluster [centre [list $select $mirror [driver $status_decode]]] {mux}]
