@@ -167,13 +167,15 @@ feeds: $(STAMPS)/floorplan
 # RECORD=1 writes the run's main figures to runs/signoff.csv, for the record check of later runs
 SIGNOFF_BUILD = build/route
 SIGNOFF_OUT = build/signoff
-# The flow runs alone on 14 threads. Then the base's sign-off and own checks (8 threads) run beside
+# The flow runs alone on 14 threads, then the base's hand-off views, which the base's rebuilt check
+# compares with views/base. Then the base's sign-off and own checks (8 threads) run beside
 # revision B's build, views and sign-off (6 threads), the base's output kept in a log and shown
 # when both are done.
 SIGNOFF_FLOW_CORES = 14
 signoff:
 	rm -rf $(SIGNOFF_BUILD) $(SIGNOFF_OUT).log
 	$(MAKE) --no-print-directory final BUILD=$(SIGNOFF_BUILD) NUM_CORES=$(SIGNOFF_FLOW_CORES)
+	$(MAKE) --no-print-directory -j 7 handoff-base BUILD=$(SIGNOFF_BUILD)
 	@status=0; \
 	{ base=0; signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j 8 $(if $(RECORD),--record) || base=1; \
 	  $(MAKE) --no-print-directory own-checks FINAL=1 CHECK_DESIGN=$(SIGNOFF_BUILD)/results/ihp-sg13g2/$(TOP)/base/6_final.odb || base=1; \

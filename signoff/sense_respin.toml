@@ -93,3 +93,12 @@ reason = "whitening write, held from before the request until the acknowledge re
 scheme = "qualified"
 from = ["u_regs.status_data"]
 reason = "status snapshot, held from before the request until the acknowledge returns"
+
+# the committed abstract and timing views (make views, from make handoff) against a fresh build
+[[rebuilt]]
+committed = "views/respin/sense.lef"
+built = "$build/handoff/respin/sense.lef"
+
+[[rebuilt]]
+committed = "views/respin/sense_*_*.lib"
+built = "$build/handoff/respin/sense_*_*.lib"
