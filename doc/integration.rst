@@ -99,11 +99,12 @@ crossings as ideal sources (``signoff/sense_feeds.toml``, written by
 points again and the IR check must be run again.
 
 The block's drop therefore counts only from the crossings into the block.
-In the first full pass (commit 5a13b4f) it was 0.155% of the supply (1.86 mV)
-at 79.8 mW on the sustained workload, against the specification's 3% for
-each rail. The drop of the chip's grid up to the crossings adds to it, so if
-the chip holds the same 3% at the cells, its share up to the crossings is 3%
-less the block's own drop. At 79.8 mW each rail carries about 67 mA at the
+In the third closing run (commit 8310858) it was 0.107% of the supply on
+``VSS`` (1.29 mV) and 0.079% on ``VDD`` at 79.9 mW on the sustained
+workload, against the specification's 3% for each rail. The drop of the
+chip's grid up to the crossings adds to it, so if the chip holds the same 3%
+at the cells, its share up to the crossings is 3% less the block's own drop.
+At 79.9 mW each rail carries about 67 mA at the
 typical 1.2 V, or 1.2 mA a strap. Along a TopMetal1 strap (8.8 mohm/um) feeds
 100 um apart add under 0.1 mV, so a chip grid at any pitch up to about
 200 um leaves the block's drop unchanged.
@@ -139,9 +140,9 @@ Insertion is the clock arrival at the block's registers, SRAMs left out,
 with extracted parasitics and no source latency. The Liberty views carry it
 in every arc, and the chip's tree must drive each clock pin early by the
 mean below to balance the block against its own registers. The figures were
-measured by ``make handoff`` on the base of the second closing run
-(``make signoff`` at commit e8008c1, ``handoff/base/*.log``); revision B,
-with one register more on ``clk``, read the same to 2 ps.
+measured by ``make handoff`` on the base of the third closing run
+(``make signoff`` at commit 8310858, ``handoff/base/*.log``); revision B,
+with one register more on ``clk``, read the same to 1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -159,33 +160,33 @@ with one register more on ``clk``, read the same to 2 ps.
      - slow
      - 2.152
      - 2.399
-     - 2.627
+     - 2.625
    * - ``clk``
      - ``func``
      - 6,163
      - typ
      - 1.405
      - 1.548
-     - 1.713
+     - 1.710
    * - ``clk``
      - ``func``
      - 6,163
      - fast
      - 0.976
      - 1.067
-     - 1.205
+     - 1.202
    * - ``ring_clk``
      - ``func``
      - 326
      - slow
-     - 1.099
+     - 1.100
      - 1.181
-     - 1.264
+     - 1.263
    * - ``ring_clk``
      - ``func``
      - 326
      - typ
-     - 0.702
+     - 0.703
      - 0.758
      - 0.821
    * - ``ring_clk``
@@ -208,7 +209,7 @@ with one register more on ``clk``, read the same to 2 ps.
      - typ
      - 1.808
      - 1.961
-     - 2.229
+     - 2.228
    * - ``scan_clk``
      - ``shift``
      - 6,489
@@ -365,10 +366,9 @@ properties and the metal stack from its stream map, XORs the two GDS files
 on every layer, and prints the shapes of the difference for each. It fails
 on any difference outside the metal stack. With ``make check-xor BAD=1`` it
 compares against a copy of the respin with one logic cell moved by a site,
-and fails. On the second closing run (commit e8008c1, ``handoff/xor.txt``)
-it passed, with differences only on the layers below; the respin rerun with
-the scan fix of bb66763 differed from these by a few shapes on Via1 to
-Metal4 (``runs/respin.rst``).
+and fails. On revision B built on the third closing run's base (commit
+503827c, ``handoff/xor.txt``) it passed, with differences only on the
+layers below (``runs/respin.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -377,32 +377,32 @@ Metal4 (``runs/respin.rst``).
      - shapes
      - area (um2)
    * - Metal1
-     - 109
-     - 1.4
+     - 122
+     - 1.6
    * - Via1
-     - 213
-     - 7.3
+     - 255
+     - 8.6
    * - Metal2
-     - 470
-     - 620.5
+     - 587
+     - 738.4
    * - Via2
-     - 463
-     - 16.7
+     - 637
+     - 23.0
    * - Metal3
-     - 243
-     - 1348.3
+     - 326
+     - 1499.6
    * - Via3
-     - 72
-     - 2.6
+     - 88
+     - 3.2
    * - Metal4
-     - 44
-     - 396.7
+     - 50
+     - 439.3
    * - Via4
-     - 22
-     - 0.8
+     - 20
+     - 0.7
    * - Metal5
-     - 11
-     - 250.2
+     - 10
+     - 254.8
 
 Hand-off views
 --------------
@@ -442,17 +442,16 @@ with the derates set aside, so the chip's analysis must apply its own. They
 are written without the SDC's input driver, and every arc starts from an
 ideal edge at the pin. ``make views`` copies the LEF and the timing views
 into ``views/`` for committing, where sign-off would compare them with the
-ones just built (``[[rebuilt]]``). None are committed yet: the flow's ECO
-changed after the run that built the last ones, so a fresh build would not
-reproduce them.
+ones just built (``[[rebuilt]]``). The committed views come from the third
+closing run's base and revision B built on it (``views/README.rst``).
 
 Open items
 ----------
 
-- The block is not signed off, in either revision (README, Status). The
-  insertion above comes from the second closing run (e8008c1); the IR
-  figures above are still those of the first full pass, and the second
-  closing run's IR check passed (its figures are in ``runs/closure.rst``).
+- Revision A passed sign-off in the third closing run (commit 8310858), and
+  revision B passed in a rerun of the respin on that base (commit 503827c).
+  Both have yet to pass together in one ``make signoff`` at one commit,
+  which is the release (README, Status).
 - The pin order is set by the pin placer in each build and is fixed by the
   closing build.
 - The SPEF corners scale the nominal extraction, as sign-off does; the kit

@@ -838,3 +838,127 @@ so that the tree and its trim buffers balance the registers on the wires
 that the router lays. It changes every clock arrival of the flow, so it
 waits for a closing run of its own; the sign-off clock checks pass without
 it (13 of 13 in the second closing run).
+
+Third closing run
+-----------------
+
+``make signoff RECORD=1`` on a clean clone of commit 8310858 (the ECO of
+ce99938, the respin fix of bb66763, an empty pending list) in
+``/work/closing3``, beside the locked limits, with an empty ``HOME``, from
+05:52 on 26 December. The flow repeated the second closing run exactly up
+to detailed route (same thread count, same figures), and the ECO then
+answered both of that run's open classes in its first round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ends
+     - result
+   * - synthesis, floorplan, placement
+     - 06:06
+     - 55,233 placed cells; 6,936 ties removed; 168 spare clusters
+   * - clock tree and its repair
+     - 06:13
+     - as in the second closing run: 1,084 delay buffers on 680 early leaves,
+       SRAM clock pins 0.358 to 0.450 ns ahead of the register mean, 154
+       plus 180 shift delay cells; 61,572 cells
+   * - global route and its repair
+     - 06:32
+     - setup -1.514 ns before repair, +0.145 ns after; hold -0.044 ns; no
+       slew, capacitance or overflow
+   * - detailed route
+     - 07:01
+     - 0 violations
+   * - ECO round 1
+     - 07:29
+     - shift hold and sizing on sign-off's parasitics, see below
+   * - ECO round 2, final report and GDS
+     - 07:40
+     - nothing to repair
+   * - base sign-off and own checks (8 threads)
+     - 09:00
+     - SIGNOFF PASS; DRC took 73 minutes
+
+.. code-block:: text
+
+   [INFO FLW-0980] setup -0.070 ns slow, 1.877 ns fast; hold -0.150 ns slow, -0.037 ns fast; 8 slew, 1 capacitance, 0 fanout misses; 45 shift hold misses
+   [INFO FLW-0995] place30685: sg13g2_buf_1 to sg13g2_buf_2, over a limit on sign-off's parasitics
+   [INFO FLW-0997] ECO round 1: 56 shift endpoints under 0.03 ns hold slack
+   [INFO FLW-0999] ECO round 1: 56 delay cells for shift hold, 0 endpoints kept for func setup
+   [INFO FLW-0983] ECO round 1, repair: 171 nets to reroute (91 of them had kept their wires through the repair)
+   [INFO FLW-0986] ECO round 1: 0 router violations after detailed route
+   [INFO FLW-0984] ECO round 1 took 27.6 min, after:
+   [INFO FLW-0980] setup 0.238 ns slow, 1.880 ns fast; hold 0.067 ns slow, 0.034 ns fast; 0 slew, 0 capacitance, 0 fanout misses; 0 shift hold misses
+   [INFO FLW-0993] ECO round 2: nothing to repair
+
+Five drivers went up a size on sign-off's parasitics (FLW-0995: four
+``sg13g2_a21oi_1`` and ``place30685``). Sign-off of the base:
+
+.. code-block:: text
+
+   SIGNOFF PASS sense: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: bench_group_cycles=80 synth_cells=47243 die_area_um2=4.0661e+06 core_area_um2=3.9747e+06 cell_area_um2=1.0203e+06 wire_length_um=3.8544e+06 power_mw=79.892 period_ns=8.333 setup_slack_ns=0.23824 hold_slack_ns=0.033882 timed_endpoints=28800 exceptions=10 excepted_endpoints=266 max_delays_ns=8.333
+   PASS  slack        42 of 42 items passed, 250 s
+   PASS  electrical   19 of 19 items passed, 248 s
+   PASS  clocks       13 of 13 items passed, 656 s
+   PASS  ir           2 of 2 items passed, 1237 s
+   PASS  lvs          11 of 11 items passed, 1342 s
+   PASS  drc          3 of 3 items passed, 4398 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst slack (ns), sign-off
+     - slow
+     - typ
+     - fast
+   * - setup, func
+     - +0.238
+     - +1.427
+     - +1.878
+   * - hold, func
+     - +0.067
+     - +0.050
+     - +0.034
+   * - hold, shift
+     - +0.067
+     - +0.050
+     - +0.034
+   * - hold, shift, second closing run
+     - -0.226
+     - -0.123
+     - -0.100
+
+The worst capacitance is now ``place29641/X`` at 298.9 fF against 300, and
+the worst slew ``u_whiten_mem.u_macro/A_DIN[51]`` at 0.585 ns against 0.595
+at slow. IR drop is 0.107% on VSS (1.29 mV) and 0.079% on VDD. The own
+checks passed on the base:
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: 8 chains, 1067 shift cycles
+   XCHECK PASS: 8 control outputs known on every edge for 300 ring_clk cycles after reset
+     utilization            pass        51.8 % (52 % wanted, 51 to 53 taken)
+     aspect                 pass        1.999 (2819.04 x 1409.94 um core, 1.9 to 2.2)
+     spare share            pass        3.20 % (32616 of 1020326 um2, 2 to 4 % taken for about 3 %)
+     spare reach            pass        farthest 83.1 um (_64178_), 0 cells over 100 um
+   MEASURE LAYOUT PASS: every item
+
+The run as a whole failed (``make`` exit 2) on revision B: the respin script
+looked for the AND gate that drives ``u_ring.clear_pivot_fault`` and found
+the ECO's new shift hold cell in front of that register instead
+(``[ERROR FLW-1008] eco_shift_1_28 is no AND``), so the respin, its views and
+its own checks were not built, and its sign-off failed on the missing
+database. The respin trials had run on bases without the ECO's shift cells.
+The script now walks back through buffers and delay cells to the gate
+(commit 503827c), and revision B was built again on this run's base from a
+clean clone of that commit (``runs/respin.rst``). The base's rows of
+``runs/signoff.csv`` come from this run.
+
+The mutant check passed its bars with five survivors, listed by the run:
+``configs_in_use[whiten_config]`` inverted in ``u_regs.whiten_held``, the
+first stage of ``u_regs.u_whiten_req_sync`` without reset, ``u_gather.step[1]``
+stuck at 1 on the idle assignment, ``u_gather.group_take`` stuck at 0 in the
+coil count, and ``u_gather.g_lane[1].u_lane.mix_valid`` without reset
+(``runs/mutant_survivors.rst``).

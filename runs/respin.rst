@@ -8,15 +8,136 @@ synthesizes the copy as the reference of the equivalence check, and runs
 ``flow/respin.tcl`` on the base's final database as the fill stage of the
 flow variant ``respin``, followed by the stock report and GDS steps.
 
-The run recorded here is the one of the second closing run: ``make
-signoff RECORD=1`` on a clean clone of commit e8008c1 built the base to GDS
-and then, on 6 threads beside the base's sign-off, ``make respin``,
-``make handoff``, ``make check-xor``, ``signoff run
-signoff/sense_respin.toml --record`` and the own checks on revision B. The
-first trial, on the routed base of commit 59b0667, is kept at the end.
+The run recorded here is revision B on the base of the third closing run
+(``make signoff RECORD=1`` at commit 8310858, whose base passed sign-off).
+That run did not build revision B (see Third closing run below), so it was
+built again from a clean clone of commit 503827c in ``/work/respin4``,
+beside the locked limits and with an empty ``HOME``, with the base's
+results folder linked in: ``make respin handoff check-xor
+RESPIN_BASE=<the base's 6_final.odb> NUM_CORES=6``, then ``signoff run
+signoff/sense_respin.toml --record`` (6 threads) and the own checks on
+revision B. Earlier runs are kept below it.
 
 Changes
 -------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - spare cells
+     - gates
+   * - round half to even, both components of four pixels
+     - a NOR of LSB and sticky and a mux that selects the guard or the tied
+       low input, in each of spare_2, spare_16 to spare_19 and spare_34 to
+       spare_36
+     - 16
+   * - sticky pivot-fault bit
+     - spare_130_flop_0 (the bit), spare_130_mux (set and hold),
+       spare_146_mux (the STATUS read data)
+     - 3
+
+No cell is added, moved or removed. The flop joins the free slot of the
+clock leaf ``clknet_leaf_249_core_clk_regs`` and the scan chain that passes
+its cluster, between ``u_gather.last_word[4]`` and ``u_gather.last_word[0]``,
+so that chain is one flop longer (812 registers).
+
+.. code-block:: text
+
+   [INFO FLW-1019] 1 scan inputs kept on u_regs.pivot_fault_hold after its functional loads moved
+   [INFO FLW-1010] spare_130_flop_0 joins the chain between u_gather.last_word\[4\]$_DFF_PN0_ and u_gather.last_word\[0\]$_DFF_PN0_, 59.7 um from the one to the other through it, clock leaf clknet_leaf_249_core_clk_regs
+   [INFO FLW-1012] 19 spare cells used, 75 nets touched
+   [INFO FLW-1014] 56 wires taken out, 75 nets to route
+   [INFO FLW-1015] 0 router violations after detailed route
+   [INFO ANT-0002] Found 0 net violations.
+
+Layer XOR
+---------
+
+``make check-xor`` (``scripts/xor_layers.py``, 35 s) on the base's and the
+respin's final GDS:
+
+.. code-block:: text
+
+   XOR PASS: no layer outside the metal stack differs; metal and via layers changed: Metal1.drawing 122, Metal2.drawing 587, Via1.drawing 255, Via2.drawing 637, Metal3.drawing 326, Via3.drawing 88, Metal4.drawing 50, Via4.drawing 20, Metal5.drawing 10
+
+Every layer up to and including Cont (Activ, GatPoly, Cont: 0 shapes), and
+TopMetal1 and TopVia1, is identical. ``make check-xor BAD=1`` on the same
+two files, which moves one logic cell of the respin by a site in a copy,
+fails as it must:
+
+.. code-block:: text
+
+   XOR FAIL: 4 layers outside the metal stack differ (Activ.drawing 6, GatPoly.drawing 7, Cont.drawing 46, pSD.drawing 1)
+
+Sign-off
+--------
+
+``signoff run signoff/sense_respin.toml --record`` (6 threads, 09:01 to
+10:20 on 26 December, from the base's final database of the same build as
+``[frozen] start``):
+
+.. code-block:: text
+
+   SIGNOFF PASS sense_respin: 30 passed; not applicable: rebuilt, levels, faults, record
+   figures: bench_group_cycles=80 synth_cells=49076 die_area_um2=4.0661e+06 core_area_um2=3.9747e+06 cell_area_um2=1.0203e+06 wire_length_um=3.8641e+06 power_mw=79.904 period_ns=8.333 setup_slack_ns=0.23827 hold_slack_ns=0.033877 timed_endpoints=28806 exceptions=10 excepted_endpoints=268 max_delays_ns=8.333
+   PASS  frozen       12 of 12 items passed, 543 s
+   PASS  equiv        6 of 6 items passed, 1142 s
+   PASS  slack        42 of 42 items passed, 537 s
+   PASS  electrical   19 of 19 items passed, 530 s
+   PASS  clocks       13 of 13 items passed, 703 s
+   PASS  lvs          11 of 11 items passed, 1347 s
+   PASS  drc          3 of 3 items passed, 4331 s
+   PASS  goals        5 of 5 items passed, 0 s
+
+The frozen table found no change to ports, placement, base layers, clock
+tree, pins, pin order, outline or the TopVia1 to TopMetal2 layers, and the
+goals ``cells_added``, ``cells_moved`` and ``cells_removed`` read 0. Setup
+at slow (+0.238 ns) and hold at fast (+0.034 ns) are the base's own to
+within 0.1 ps. The run wrote the ``sense_respin`` rows of
+``runs/signoff.csv``. It is a rerun on the closing run's base and not part
+of that run, so both revisions have yet to pass together in one ``make
+signoff``.
+
+Own checks on revision B:
+
+.. code-block:: text
+
+   chain 3: 812 registers, 256 bits compared, pass
+   SCAN SHIFT PASS: 8 chains, 1068 shift cycles
+   XCHECK PASS: 8 control outputs known on every edge for 300 ring_clk cycles after reset
+   MEASURE LAYOUT PASS: every item
+
+Third closing run
+-----------------
+
+In the third closing run itself the respin script stopped before its first
+route:
+
+.. code-block:: text
+
+   [INFO FLW-1010] spare_130_flop_0 joins the chain between u_gather.last_word\[4\]$_DFF_PN0_ and u_gather.last_word\[0\]$_DFF_PN0_, 59.7 um from the one to the other through it, clock leaf clknet_leaf_249_core_clk_regs
+   [ERROR FLW-1008] eco_shift_1_28 is no AND
+
+The script takes the gate in front of ``u_ring.clear_pivot_fault`` to be the
+AND that gates the clear with the mirror bit, and the base's ECO had put a
+shift hold delay cell (``eco_shift_1_28``) between the two. The earlier
+trials ran on bases without the ECO's shift cells, so they never met it.
+The script now walks back through buffers and delay cells to the gate, for
+that register and for the read mux of ``u_ring.ring_out_data[1]``
+(``logic_driver``, commit 503827c). In that run revision B's sign-off
+and own checks then failed on the missing database.
+
+Second closing run
+------------------
+
+``make signoff RECORD=1`` on a clean clone of commit e8008c1 built the base
+to GDS and then, on 6 threads beside the base's sign-off, ``make respin``,
+``make handoff``, ``make check-xor``, ``signoff run
+signoff/sense_respin.toml --record`` and the own checks on revision B.
+
+Changes (second closing run)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -52,8 +173,8 @@ on the base of 59b0667, spare_130 here), so ``[frozen] except`` in
 ``signoff/sense_respin.toml`` names the spare flops by pattern; the goals
 ``cells_added``, ``cells_moved`` and ``cells_removed`` hold every cell.
 
-Layer XOR
----------
+Layer XOR (second closing run)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make check-xor`` (``scripts/xor_layers.py``) on the base's and the
 respin's final GDS of the run:
@@ -71,8 +192,8 @@ fails as it must (42 s):
 
    XOR FAIL: 4 layers outside the metal stack differ (Activ.drawing 6, GatPoly.drawing 7, Cont.drawing 46, pSD.drawing 1)
 
-Sign-off
---------
+Sign-off (second closing run)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/sense_respin.toml --record`` in the run, from the
 base's final database of the same build (``[frozen] start``):
@@ -127,8 +248,8 @@ that they followed (``flow/respin.tcl``, FLW-1019, commit bb66763). The
 layout measures looked for a floorplan database beside the respin's final
 database; the respin's own checks now take the base's (``FLOORPLAN_ODB``).
 
-Rerun with the fix
-~~~~~~~~~~~~~~~~~~
+Rerun with the scan fix
+~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make respin`` at commit bb66763 on a copy of the same base database
 (``RESPIN_BASE``, 6 threads, beside other runs), then the own checks and

@@ -333,3 +333,12 @@ or, for the ECO, the flow's STA on sign-off's extraction.
      - 0 router violations; DRC passes
      - 55,233 placed + 50 delay cells
      - 1,020,200 final (sign-off)
+   * - third closing run, ``make signoff`` at 8310858 (14 threads)
+     - 6_final; base SIGNOFF PASS
+     - +0.238 (sign-off, slow)
+     - 0
+     - +0.034 (sign-off, every mode and corner)
+     - 0
+     - 0 router violations; DRC passes
+     - 55,233 placed + 56 shift delay cells
+     - 1,020,330 final (sign-off)
