@@ -99,7 +99,7 @@ crossings as ideal sources (``signoff/sense_feeds.toml``, written by
 points again and the IR check must be run again.
 
 The block's drop therefore counts only from the crossings into the block.
-In the third closing run (commit 8310858) it was 0.107% of the supply on
+In the release run (``make signoff`` at commit 374ec16, release 1.0) it was 0.107% of the supply on
 ``VSS`` (1.29 mV) and 0.079% on ``VDD`` at 79.9 mW on the sustained
 workload, against the specification's 3% for each rail. The drop of the
 chip's grid up to the crossings adds to it, so if the chip holds the same 3%
@@ -140,8 +140,8 @@ Insertion is the clock arrival at the block's registers, SRAMs left out,
 with extracted parasitics and no source latency. The Liberty views carry it
 in every arc, and the chip's tree must drive each clock pin early by the
 mean below to balance the block against its own registers. The figures were
-measured by ``make handoff`` on the base of the third closing run
-(``make signoff`` at commit 8310858, ``handoff/base/*.log``); revision B,
+measured by ``make handoff`` in the release run (``make signoff`` at
+commit 374ec16, ``handoff/base/*.log``); revision B,
 with one register more on ``clk``, read the same to 1 ps.
 
 .. list-table::
@@ -366,8 +366,8 @@ properties and the metal stack from its stream map, XORs the two GDS files
 on every layer, and prints the shapes of the difference for each. It fails
 on any difference outside the metal stack. With ``make check-xor BAD=1`` it
 compares against a copy of the respin with one logic cell moved by a site,
-and fails. On revision B built on the third closing run's base (commit
-503827c, ``handoff/xor.txt``) it passed, with differences only on the
+and fails. On revision B of the release run (commit 374ec16,
+``handoff/xor.txt``) it passed, with differences only on the
 layers below (``runs/respin.rst``).
 
 .. list-table::
@@ -443,15 +443,15 @@ are written without the SDC's input driver, and every arc starts from an
 ideal edge at the pin. ``make views`` copies the LEF and the timing views
 into ``views/`` for committing, where sign-off would compare them with the
 ones just built (``[[rebuilt]]``). The committed views come from the third
-closing run's base and revision B built on it (``views/README.rst``).
+closing run's base and revision B built on it, and the release run's
+``rebuilt`` check compared them with its own build (``views/README.rst``).
 
 Open items
 ----------
 
-- Revision A passed sign-off in the third closing run (commit 8310858), and
-  revision B passed in a rerun of the respin on that base (commit 503827c).
-  Both have yet to pass together in one ``make signoff`` at one commit,
-  which is the release (README, Status).
+- Both revisions passed sign-off in the release run, ``make signoff`` at
+  commit 374ec16 (release 1.0). What stays open there is listed in the
+  README (Open items); none of it fails a check of sign-off.
 - The pin order is set by the pin placer in each build and is fixed by the
   closing build.
 - The SPEF corners scale the nominal extraction, as sign-off does; the kit

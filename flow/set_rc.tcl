@@ -29,9 +29,22 @@ foreach {name scale} $::sense_rc_corners {
       -capacitance [expr {$cap * $scale}]
     set signal [expr {$signal + $cap * $scale * [dict get $::sense_rc_share $layer]}]
   }
-  # the clock wires keep the kit's estimate, to which the trees and their balance were built
   set_wire_rc {*}$corner -signal -resistance 2.07259E-03 -capacitance $signal
-  set_wire_rc {*}$corner -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+  # Clock wires: the kit's estimate by default, to which the signed-off trees were built. With
+  # SENSE_CLOCK_RC=routed, the mix of layers that the router gave the clock nets of the second
+  # closing run (Metal2 23.5%, Metal3 50.0%, Metal4 13.2%, Metal5 13.3% of their length) with
+  # the layer figures above: 1.54 ohm and 0.159 fF per um before the corner's scaling.
+  if {[info exists ::env(SENSE_CLOCK_RC)] && $::env(SENSE_CLOCK_RC) eq "routed"} {
+    set res 0.0
+    set cap 0.0
+    foreach {layer share} {Metal2 0.235 Metal3 0.500 Metal4 0.132 Metal5 0.133} {
+      set res [expr {$res + $share * [dict get $::sense_rc_res $layer]}]
+      set cap [expr {$cap + $share * [dict get $::sense_rc_fit $layer] * $scale}]
+    }
+    set_wire_rc {*}$corner -clock -resistance $res -capacitance $cap
+  } else {
+    set_wire_rc {*}$corner -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+  }
   foreach {via ohms} {Via1 20.0e-3 Via2 20.0e-3 Via3 20.0e-3 Via4 20.0e-3 TopVia1 4.0e-3 TopVia2 2.2e-3} {
     set_layer_rc {*}$corner -via $via -resistance $ohms
   }

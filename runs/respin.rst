@@ -8,15 +8,15 @@ synthesizes the copy as the reference of the equivalence check, and runs
 ``flow/respin.tcl`` on the base's final database as the fill stage of the
 flow variant ``respin``, followed by the stock report and GDS steps.
 
-The run recorded here is revision B on the base of the third closing run
-(``make signoff RECORD=1`` at commit 8310858, whose base passed sign-off).
-That run did not build revision B (see Third closing run below), so it was
-built again from a clean clone of commit 503827c in ``/work/respin4``,
-beside the locked limits and with an empty ``HOME``, with the base's
-results folder linked in: ``make respin handoff check-xor
-RESPIN_BASE=<the base's 6_final.odb> NUM_CORES=6``, then ``signoff run
-signoff/sense_respin.toml --record`` (6 threads) and the own checks on
-revision B. Earlier runs are kept below it.
+The run recorded here is revision B in the release run: ``make signoff
+RECORD=1`` on a clean clone of commit 374ec16 (release 1.0) in
+``/work/closing4``, beside the locked limits, with an empty ``HOME``, which
+built the base and then, on 6 threads beside the base's sign-off, ``make
+respin``, ``make handoff``, ``make check-xor``, ``signoff run
+signoff/sense_respin.toml --record`` and the own checks on revision B. Its
+tool lines below are that run's; the rerun at 503827c on the third closing
+run's base gave the same lines and figures (Rerun at 503827c, below).
+Earlier runs are kept below it.
 
 Changes
 -------
@@ -54,8 +54,8 @@ so that chain is one flop longer (812 registers).
 Layer XOR
 ---------
 
-``make check-xor`` (``scripts/xor_layers.py``, 35 s) on the base's and the
-respin's final GDS:
+``make check-xor`` (``scripts/xor_layers.py``) on the base's and the
+respin's final GDS of the release run (``handoff/xor.txt``):
 
 .. code-block:: text
 
@@ -64,7 +64,7 @@ respin's final GDS:
 Every layer up to and including Cont (Activ, GatPoly, Cont: 0 shapes), and
 TopMetal1 and TopVia1, is identical. ``make check-xor BAD=1`` on the same
 two files, which moves one logic cell of the respin by a site in a copy,
-fails as it must:
+fails as it must (run on the release run's files after that run, 36 s):
 
 .. code-block:: text
 
@@ -73,31 +73,33 @@ fails as it must:
 Sign-off
 --------
 
-``signoff run signoff/sense_respin.toml --record`` (6 threads, 09:01 to
-10:20 on 26 December, from the base's final database of the same build as
-``[frozen] start``):
+``signoff run signoff/sense_respin.toml --record`` in the release run (6
+threads, 13:18 to 14:25 on 26 December), from the base's final database of
+the same build as ``[frozen] start``:
 
 .. code-block:: text
 
-   SIGNOFF PASS sense_respin: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS sense_respin: 31 passed; not applicable: levels, faults, record
    figures: bench_group_cycles=80 synth_cells=49076 die_area_um2=4.0661e+06 core_area_um2=3.9747e+06 cell_area_um2=1.0203e+06 wire_length_um=3.8641e+06 power_mw=79.904 period_ns=8.333 setup_slack_ns=0.23827 hold_slack_ns=0.033877 timed_endpoints=28806 exceptions=10 excepted_endpoints=268 max_delays_ns=8.333
-   PASS  frozen       12 of 12 items passed, 543 s
-   PASS  equiv        6 of 6 items passed, 1142 s
-   PASS  slack        42 of 42 items passed, 537 s
-   PASS  electrical   19 of 19 items passed, 530 s
-   PASS  clocks       13 of 13 items passed, 703 s
-   PASS  lvs          11 of 11 items passed, 1347 s
-   PASS  drc          3 of 3 items passed, 4331 s
+   PASS  rebuilt      7 of 7 items passed, 1 s
+   PASS  frozen       12 of 12 items passed, 824 s
+   PASS  equiv        6 of 6 items passed, 1188 s
+   PASS  slack        42 of 42 items passed, 709 s
+   PASS  electrical   19 of 19 items passed, 695 s
+   PASS  clocks       13 of 13 items passed, 846 s
+   PASS  lvs          11 of 11 items passed, 1239 s
+   PASS  drc          3 of 3 items passed, 3994 s
    PASS  goals        5 of 5 items passed, 0 s
 
 The frozen table found no change to ports, placement, base layers, clock
 tree, pins, pin order, outline or the TopVia1 to TopMetal2 layers, and the
 goals ``cells_added``, ``cells_moved`` and ``cells_removed`` read 0. Setup
 at slow (+0.238 ns) and hold at fast (+0.034 ns) are the base's own to
-within 0.1 ps. The run wrote the ``sense_respin`` rows of
-``runs/signoff.csv``. It is a rerun on the closing run's base and not part
-of that run, so both revisions have yet to pass together in one ``make
-signoff``.
+within 0.1 ps. The committed views of revision B (``views/respin``) matched
+the run's own (``rebuilt``). The base passed in the same run (SIGNOFF PASS,
+30 passed; ``runs/closure.rst``, Release run), so both revisions are signed
+off at one commit. The run wrote both revisions' rows of
+``runs/signoff.csv``, the same figures as the rows it replaced.
 
 Own checks on revision B:
 
@@ -107,6 +109,27 @@ Own checks on revision B:
    SCAN SHIFT PASS: 8 chains, 1068 shift cycles
    XCHECK PASS: 8 control outputs known on every edge for 300 ring_clk cycles after reset
    MEASURE LAYOUT PASS: every item
+
+Rerun at 503827c
+----------------
+
+Before the release, revision B was built again from a clean clone of commit
+503827c in ``/work/respin4``, with the third closing run's results folder
+linked in: ``make respin handoff check-xor RESPIN_BASE=<the base's
+6_final.odb> NUM_CORES=6``, then ``signoff run signoff/sense_respin.toml
+--record`` (6 threads, 09:01 to 10:20) and the own checks. The respin's
+tool lines, the XOR counts and the ``BAD=1`` result were those above, and
+``scripts/xor_layers.py`` later found no difference on any layer between
+its GDS and the release run's. Sign-off then had no committed views to
+compare:
+
+.. code-block:: text
+
+   SIGNOFF PASS sense_respin: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS  frozen       12 of 12 items passed, 543 s
+   PASS  equiv        6 of 6 items passed, 1142 s
+   PASS  drc          3 of 3 items passed, 4331 s
+   PASS  goals        5 of 5 items passed, 0 s
 
 Third closing run
 -----------------

@@ -342,3 +342,21 @@ or, for the ECO, the flow's STA on sign-off's extraction.
      - 0 router violations; DRC passes
      - 55,233 placed + 56 shift delay cells
      - 1,020,330 final (sign-off)
+   * - release run, ``make signoff`` at 374ec16 (14 threads), release 1.0
+     - 6_final; base SIGNOFF PASS, revision B SIGNOFF PASS
+     - +0.238 (sign-off, slow)
+     - 0
+     - +0.034 (sign-off, every mode and corner)
+     - 0
+     - 0 router violations; DRC passes
+     - 55,233 placed + 56 shift delay cells
+     - 1,020,330 final (sign-off)
+   * - fitted clock wires (``SENSE_CLOCK_RC=routed``) from the third closing run's placement (3 threads), to detailed route
+     - 5_3_fillcell
+     - +0.083 (global route)
+     - 0.0
+     - +0.098 (global route)
+     - 0
+     - 0 router violations
+     - 60,969 at global route
+     -

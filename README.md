@@ -13,72 +13,73 @@ OpenROAD-flow-scripts at 120 MHz.
 
 ![routed layout](doc/layout.png)
 
-The picture is the final GDS of the third closing run at commit 8310858 (`make picture`): the
+The picture is the final GDS of the third closing run at commit 8310858 (`make picture`); the
+release run's GDS of the base has the same shapes on every layer. It shows the
 sensitivity banks along the north and south edges, the whitening and reorder
 macros at their east ends, and the four aliased banks in one column in the
 west, each pin edge facing one of its two channels.
 
+## Release
+
+**Release 1.0 is commit 374ec16.** The release run, `make signoff RECORD=1`
+on a clean clone of that commit with an empty `HOME` and the locked limits
+beside it, built both revisions from the sources and signed both off:
+
+| revision | what it is | sign-off | own checks |
+|---|---|---|---|
+| A, the base | the RTL frozen at db86bde, the flow's build to GDS | **SIGNOFF PASS**, 30 checks passed (the committed views compared by `rebuilt`); frozen, levels, faults and record not applicable | scan shift through all 8 chains, four-state reset check, layout measures: pass |
+| B, the metal-only respin | the base's database with the patch in `eco/` put in by 19 spare cells, no cell added, moved or removed | **SIGNOFF PASS**, 31 checks passed (the frozen table against the base, equivalence with the patched RTL, the committed views, the goals of no cell added, moved or removed); levels, faults and record not applicable | scan shift through all 8 chains (one of them 812 registers long), four-state reset check, layout measures: pass |
+
+The layer XOR of revision B against the base found no difference on any
+layer through Cont (`runs/respin.rst`). The run's record is
+`runs/closure.rst` (Release run) and `runs/respin.rst`; both revisions'
+rows of `runs/signoff.csv` come from it. Commits after 374ec16 add records
+and an analysis: the switch `SENSE_CLOCK_RC` in `flow/set_rc.tcl`, off
+unless set, which leaves the flow of 374ec16 as it was, and
+`scripts/clock_spread.tcl`.
+
 ## Status
 
-Revision A (the base) is **signed off**: the third closing run, `make
-signoff RECORD=1` on a clean clone of commit 8310858 with an empty `HOME` and
-the locked limits beside it, built the design to GDS and gave **SIGNOFF
-PASS** (29 checks passed; frozen, rebuilt, levels, faults and record not
-applicable), and the own checks passed (scan shift through all 8 chains,
-the four-state reset check, the layout measures). The RTL is frozen at
-commit db86bde (`doc/plan.rst`, RTL freeze).
-
-Revision B (the metal-only respin, the RTL with the patch in `eco/`) was not
-built by that run: the respin script stopped on the ECO's new shift hold
-cell in front of a register that it edits (FLW-1008), so the run as a whole
-failed. The script is fixed in commit 503827c, and revision B was built
-again from a clean clone of that commit on the same base database:
-**SIGNOFF PASS** for `sense_respin` (30 checks passed: frozen table
-against the base, equivalence with the patched RTL, DRC, LVS, slack and
-electrical among them, and the goals of no added, moved or removed cell).
-Its own checks passed (scan shift through all 8 chains, one 812 registers
-long, the four-state reset check, the layout measures), and the layer XOR
-found no difference on any layer through Cont (`runs/respin.rst`).
-
-There is no release 1.0 yet. The release is one `make signoff` at one
-commit that signs off both revisions; the base's result comes from 8310858
-and revision B's from a rerun at 503827c on that base, which is not that
-run. The flow that builds the base is the same at both commits, and the
-release run is the next step.
+Closed: both revisions are signed off at the release commit, with the own
+checks, the layer XOR, and the hand-off views of both revisions (GDS, LEF,
+Liberty for `func` and `shift` at three corners, netlists, SPEF, SDC;
+`doc/integration.rst`). The items below stay open; none of them fails a
+check of sign-off.
 
 ## Targets and measured results
 
-Figures name the run that made them. "Closing run 3" is `make signoff
-RECORD=1` at commit 8310858 (`runs/closure.rst`, `runs/signoff.csv`).
+Figures name the run that made them. "The release run" is `make signoff
+RECORD=1` at commit 374ec16 (`runs/closure.rst`, `runs/signoff.csv`); its
+base repeated the third closing run (commit 8310858) figure for figure.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, func | 8.333 ns at slow with 250 ps setup uncertainty and 5% OCV, hold at slow, typical and fast | setup +0.238 ns at slow, +1.427 typ, +1.878 fast; hold +0.067, +0.050, +0.034 ns; 79.9 mW on the sustained workload | sign-off, closing run 3 |
-| scan shift | 40 ns | setup met; hold +0.067 ns slow, +0.050 typ, +0.034 fast | sign-off, closing run 3 |
-| clock trees | register arrivals within 0.35 ns at slow, SRAM clock pins 0.3 to 0.5 ns ahead, port skew, clock slew | every clock item passes (port skew 0.097 ns on `clk`, clock slew 69 ps at typ); SRAM pins 0.358 to 0.450 ns ahead at the tree; routed `clk` register arrivals 2.152 to 2.625 ns at slow (0.473 ns, gated registers included), over the 0.35 ns aim | sign-off, tree log and `make handoff` on closing run 3's base |
-| group rate | at most 80 cycles a group | 80 cycles | sign-off bench, closing run 3 |
-| cells | about 33,000 placed | 55,233 placed, 6,936 tie cells shared away; 1,020,326 um2 of cells at the end | flow log and sign-off, closing run 3 |
-| outline | about 2:1 at 52% starting utilization | core 2819.04 x 1409.94 um (aspect 1.999), 51.8%; die 2838.24 x 1432.62 um | `make check-layout`, closing run 3 |
-| spare cells | about 3% of cell area, every cell within 100 um of a cluster | 168 clusters, 3.20% of the final cell area, farthest cell 83.1 um | `make check-layout`, closing run 3 |
-| routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | routing check passes | sign-off, closing run 3 |
-| static IR drop | 3% per rail | 0.107% on VSS (1.29 mV), 0.079% on VDD | sign-off, closing run 3 |
-| DRC, LVS, antennas | clean | DRC, LVS, antennas and routing pass | sign-off, closing run 3 |
-| mutants | 85% of 30 and 70% of 20 | pass, with five survivors (Open items) | sign-off, closing run 3 |
-| coverage | 90% lines and branches | pass | sign-off, closing run 3 |
+| core clock, func | 8.333 ns at slow with 250 ps setup uncertainty and 5% OCV, hold at slow, typical and fast | setup +0.238 ns at slow, +1.427 typ, +1.878 fast; hold +0.067, +0.050, +0.034 ns; 79.9 mW on the sustained workload | sign-off, release run |
+| scan shift | 40 ns | setup met; hold +0.067 ns slow, +0.050 typ, +0.034 fast | sign-off, release run |
+| clock trees | register arrivals within 0.35 ns at slow, SRAM clock pins 0.3 to 0.5 ns ahead, port skew, clock slew | every clock item passes (port skew 0.097 ns on `clk`, clock slew 69 ps at typ); SRAM pins 0.358 to 0.450 ns ahead at the tree; routed `clk` register arrivals 2.152 to 2.625 ns at slow (0.473 ns, gated registers included), over the 0.35 ns aim | sign-off, tree log and `make handoff`, release run |
+| group rate | at most 80 cycles a group | 80 cycles | sign-off bench, release run |
+| cells | about 33,000 placed | 55,233 placed, 6,936 tie cells shared away; 1,020,326 um2 of cells at the end | flow log and sign-off, release run |
+| outline | about 2:1 at 52% starting utilization | core 2819.04 x 1409.94 um (aspect 1.999), 51.8%; die 2838.24 x 1432.62 um | `make check-layout`, release run |
+| spare cells | about 3% of cell area, every cell within 100 um of a cluster | 168 clusters, 3.20% of the final cell area, farthest cell 83.1 um | `make check-layout`, release run |
+| routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | routing check passes | sign-off, release run |
+| static IR drop | 3% per rail | 0.107% on VSS (1.29 mV), 0.079% on VDD | sign-off, release run |
+| DRC, LVS, antennas | clean | DRC, LVS, antennas and routing pass | sign-off, release run |
+| mutants | 85% of 30 and 70% of 20 | pass, with five survivors (Open items) | sign-off, release run |
+| coverage | 90% lines and branches | pass | sign-off, release run |
+| revision B | spare cells only, under 30 gates a change, no cell added, moved or removed, layers through Cont unchanged | 16 and 3 gates; goals `cells_added`, `cells_moved`, `cells_removed` 0; XOR through Cont empty | sign-off of `sense_respin` and `make check-xor`, release run |
 | pixel accuracy | stated in the plan | within 1.35 LSB of Q4.12 for condition numbers below 30 | `python3 model/accuracy.py --columns 1000 --sweep` |
 
 ## Open items
 
-- Release 1.0: one `make signoff RECORD=1` at a commit that carries the
-  respin fix of 503827c, with both revisions at SIGNOFF PASS. The committed
-  views in `views/` come from closing run 3's base and the respin rerun on
-  it; sign-off's rebuilt check compared them with that build (pass), and the
-  next `make signoff` compares them with its own.
 - Routed `clk` register arrivals spread 0.473 ns at slow against the aim of
-  0.35 ns; the clock checks of sign-off pass. The cause is the flow's
-  clock-wire estimate, 1.6 times the routed resistance, and the fix
-  (fitted clock-wire figures) waits for a run of its own
-  (`runs/closure.rst`, Routed register spread).
+  0.35 ns; the clock checks of sign-off pass. The flow's clock-wire
+  estimate runs about 0.3 ns late against the extraction, and later in the
+  east than in the west. Clock-wire figures fitted to the routed layer mix
+  were tried after the release run on the third closing run's placement:
+  the tree then needed 237 delay buffers instead of 1,084, but the routed
+  spread came out 0.535 ns, and the west-to-east error stayed, so the layer
+  mix is not its main cause (`runs/closure.rst`, Clock-wire figures tried).
+  The cause is not yet found.
 - Five mutants survive the testbench, within the bars. Applied by hand to
   a copy of the RTL, none changed any output port in the bench's runs or in
   a random stress run, and no behaviour of the interface that they break
@@ -110,6 +111,7 @@ generator.
 | `make handoff`, `make check-xor` | GDS, LEF, Liberty per corner and mode, netlists, SPEF and SDC of both revisions in `build/.../handoff`, and the layer XOR of base against respin (`BAD=1` moves one cell and must fail) |
 | `make picture` | `doc/layout.png` from the final GDS |
 | `make own-checks` | the scan shift simulation, the four-state reset check and the layout figures |
+| `openroad -exit scripts/clock_spread.tcl` | an analysis, not a check: each register's clock arrival at slow on one database (`SENSE_ODB`, `SENSE_SDC`, `SENSE_RC`, `SENSE_OUT`; see its header) |
 | `python3 model/gen_cases.py [--revision B]` | regenerates the testbench vectors in `tests/cases/` (`revb_*` for revision B) |
 
 `build/` is a working folder and is never committed.
@@ -125,7 +127,7 @@ generator.
 | `tests/` | generated vectors (`cases/`), the scan shift and four-state benches |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `synth/`, `flow/` | the Yosys script, the ORFS configuration and hooks, the ECO, respin and hand-off rules |
-| `scripts/` | table and schedule generators and the project's own checks |
+| `scripts/` | table and schedule generators, the project's own checks and the clock-arrival analysis |
 | `signoff/` | the sign-off configurations of both revisions and the locked limits |
 | `doc/` | the plan, the interface, the model, the design review, integration |
 | `views/` | the committed LEF and Liberty views of both revisions (generated, `views/README.rst`) |
