@@ -30,20 +30,28 @@ foreach {name scale} $::sense_rc_corners {
     set signal [expr {$signal + $cap * $scale * [dict get $::sense_rc_share $layer]}]
   }
   set_wire_rc {*}$corner -signal -resistance 2.07259E-03 -capacitance $signal
-  # Clock wires: the kit's estimate by default, to which the signed-off trees were built. With
-  # SENSE_CLOCK_RC=routed, the mix of layers that the router gave the clock nets of the second
-  # closing run (Metal2 23.5%, Metal3 50.0%, Metal4 13.2%, Metal5 13.3% of their length) with
-  # the layer figures above: 1.54 ohm and 0.159 fF per um before the corner's scaling.
-  if {[info exists ::env(SENSE_CLOCK_RC)] && $::env(SENSE_CLOCK_RC) eq "routed"} {
+  # Clock wires: the kit's estimate by default, to which the signed-off trees were built.
+  # Two trials (runs/closure.rst, Clock-wire figures tried) set SENSE_CLOCK_RC:
+  #   routed     the layer mix that the router gave the clock nets of the second closing run
+  #              (Metal2 23.5%, Metal3 50.0%, Metal4 13.2%, Metal5 13.3% of their length) with
+  #              the layer figures above: 1.54 ohm and 0.159 fF per um before the corner's scaling
+  #   extracted  0.85 ohm per um, what sign-off's extraction gave the long nets of the tree in
+  #              the release run (0.66 to 1.01 ohm per um, vias included; the technology LEF has
+  #              0.103 ohm per square on Metal2 to Metal5), with the same capacitance
+  set clock_rc [expr {[info exists ::env(SENSE_CLOCK_RC)] ? $::env(SENSE_CLOCK_RC) : "kit"}]
+  if {$clock_rc in {routed extracted}} {
     set res 0.0
     set cap 0.0
     foreach {layer share} {Metal2 0.235 Metal3 0.500 Metal4 0.132 Metal5 0.133} {
       set res [expr {$res + $share * [dict get $::sense_rc_res $layer]}]
       set cap [expr {$cap + $share * [dict get $::sense_rc_fit $layer] * $scale}]
     }
+    if {$clock_rc eq "extracted"} { set res 0.85e-3 }
     set_wire_rc {*}$corner -clock -resistance $res -capacitance $cap
-  } else {
+  } elseif {$clock_rc eq "kit"} {
     set_wire_rc {*}$corner -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+  } else {
+    error "SENSE_CLOCK_RC=$clock_rc: kit, routed or extracted"
   }
   foreach {via ohms} {Via1 20.0e-3 Via2 20.0e-3 Via3 20.0e-3 Via4 20.0e-3 TopVia1 4.0e-3 TopVia2 2.2e-3} {
     set_layer_rc {*}$corner -via $via -resistance $ohms

@@ -5,6 +5,7 @@
 #   SENSE_SDC     constraints written with it (results/N_*.sdc)
 #   SENSE_RC      placement | global_routing | a SPEF file of the slow corner
 #   SENSE_OUT     file for "register arrival x y" lines
+#   SENSE_TREE    optional: file for "net pin driver arrival slew" lines, every pin on a clock net
 # openroad -exit scripts/clock_spread.tcl, from the repository's root
 set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -45,3 +46,19 @@ foreach clock [all_clocks] {
     [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
 }
 close $out
+
+if {[info exists ::env(SENSE_TREE)]} {
+  set out [open $::env(SENSE_TREE) w]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      set pin [get_pins -quiet [$iterm getName]]
+      if {$pin eq ""} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
+      puts $out [format "%s %s %d %.4f %.4f" [$net getName] [$iterm getName] [$iterm isOutputSignal] \
+        $arrival [get_property $pin slew_max_rise]]
+    }
+  }
+  close $out
+}
