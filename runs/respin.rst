@@ -110,6 +110,10 @@ Own checks on revision B:
    XCHECK PASS: 8 control outputs known on every edge for 300 ring_clk cycles after reset
    MEASURE LAYOUT PASS: every item
 
+With the release bars on the same build afterwards (``signoff run
+signoff/sense_respin.toml --release``, ``runs/closure.rst``, Release run):
+``SIGNOFF PASS sense_respin: 32 passed; not applicable: levels, faults``.
+
 Rerun at 503827c
 ----------------
 

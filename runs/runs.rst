@@ -360,3 +360,12 @@ or, for the ECO, the flow's STA on sign-off's extraction.
      - 0 router violations
      - 60,969 at global route
      -
+   * - clock wires at 0.85 ohm/um (``SENSE_CLOCK_RC=extracted``) from the third closing run's placement (8 threads to detailed route)
+     - 5_3_fillcell
+     - +0.201 (global route)
+     - 0.0
+     - +0.043 (global route)
+     - 0
+     - 0 router violations
+     - 60,826 at global route
+     -

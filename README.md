@@ -30,13 +30,17 @@ beside it, built both revisions from the sources and signed both off:
 | A, the base | the RTL frozen at db86bde, the flow's build to GDS | **SIGNOFF PASS**, 30 checks passed (the committed views compared by `rebuilt`); frozen, levels, faults and record not applicable | scan shift through all 8 chains, four-state reset check, layout measures: pass |
 | B, the metal-only respin | the base's database with the patch in `eco/` put in by 19 spare cells, no cell added, moved or removed | **SIGNOFF PASS**, 31 checks passed (the frozen table against the base, equivalence with the patched RTL, the committed views, the goals of no cell added, moved or removed); levels, faults and record not applicable | scan shift through all 8 chains (one of them 812 registers long), four-state reset check, layout measures: pass |
 
+The release bars were then applied to that run's build: `signoff run
+signoff/sense.toml --release` and `signoff run signoff/sense_respin.toml
+--release` gave **SIGNOFF PASS** for both (31 and 32 checks passed, with
+`record` comparing the figures of `runs/signoff.csv`; nothing is pending).
 The layer XOR of revision B against the base found no difference on any
 layer through Cont (`runs/respin.rst`). The run's record is
 `runs/closure.rst` (Release run) and `runs/respin.rst`; both revisions'
 rows of `runs/signoff.csv` come from it. Commits after 374ec16 add records
-and an analysis: the switch `SENSE_CLOCK_RC` in `flow/set_rc.tcl`, off
-unless set, which leaves the flow of 374ec16 as it was, and
-`scripts/clock_spread.tcl`.
+and analyses: the switch `SENSE_CLOCK_RC` in `flow/set_rc.tcl`, off
+unless set, which leaves the flow of 374ec16 as it was, and three analysis
+scripts (`scripts/clock_*`).
 
 ## Status
 
@@ -72,14 +76,19 @@ base repeated the third closing run (commit 8310858) figure for figure.
 ## Open items
 
 - Routed `clk` register arrivals spread 0.473 ns at slow against the aim of
-  0.35 ns; the clock checks of sign-off pass. The flow's clock-wire
-  estimate runs about 0.3 ns late against the extraction, and later in the
-  east than in the west. Clock-wire figures fitted to the routed layer mix
-  were tried after the release run on the third closing run's placement:
-  the tree then needed 237 delay buffers instead of 1,084, but the routed
-  spread came out 0.535 ns, and the west-to-east error stayed, so the layer
-  mix is not its main cause (`runs/closure.rst`, Clock-wire figures tried).
-  The cause is not yet found.
+  0.35 ns; the clock checks of sign-off pass. Cause, found after the
+  release run by splitting each register's clock path on the release
+  database: the flow's clock-wire estimate (the kit's 2.486 ohm per um)
+  makes the long nets of the upper tree two to four times too resistive
+  (sign-off's extraction: 0.66 to 1.01 ohm per um), so the tree balanced
+  against wire delays of up to 0.24 ns that route at 0.02 to 0.08 ns. A
+  first trial with the routed layer mix but the kit's layer figures
+  (1.54 ohm per um) routed at 0.535 ns, a second at the extracted 0.85 ohm
+  per um at 0.507 ns: the estimate then follows the extraction better, but
+  no single wire figure removes the per-branch error, so the remaining fix
+  is to balance the leaves on sign-off's extraction in the ECO rounds
+  (`runs/closure.rst`, Clock-wire figures tried). Not tried, and not in the
+  release.
 - Five mutants survive the testbench, within the bars. Applied by hand to
   a copy of the RTL, none changed any output port in the bench's runs or in
   a random stress run, and no behaviour of the interface that they break
@@ -111,7 +120,7 @@ generator.
 | `make handoff`, `make check-xor` | GDS, LEF, Liberty per corner and mode, netlists, SPEF and SDC of both revisions in `build/.../handoff`, and the layer XOR of base against respin (`BAD=1` moves one cell and must fail) |
 | `make picture` | `doc/layout.png` from the final GDS |
 | `make own-checks` | the scan shift simulation, the four-state reset check and the layout figures |
-| `openroad -exit scripts/clock_spread.tcl` | an analysis, not a check: each register's clock arrival at slow on one database (`SENSE_ODB`, `SENSE_SDC`, `SENSE_RC`, `SENSE_OUT`; see its header) |
+| `openroad -exit scripts/clock_spread.tcl`, `scripts/clock_decompose.py`, `scripts/clock_nets.py` | analyses, not checks: each register's and each clock pin's arrival at slow on one database (`SENSE_ODB`, `SENSE_SDC`, `SENSE_RC`, `SENSE_OUT`, `SENSE_TREE`); where two such timings differ along the tree; routed length per layer and extracted R and C of named nets (see each file's header) |
 | `python3 model/gen_cases.py [--revision B]` | regenerates the testbench vectors in `tests/cases/` (`revb_*` for revision B) |
 
 `build/` is a working folder and is never committed.
