@@ -76,11 +76,12 @@ base repeated the third closing run (commit 8310858) figure for figure.
 ## Open items
 
 - Routed `clk` register arrivals spread 0.473 ns at slow against the aim of
-  0.35 ns; the clock checks of sign-off pass. Cause, found after the
-  release run by splitting each register's clock path on the release
-  database: the flow's clock-wire estimate (the kit's 2.486 ohm per um)
-  makes the long nets of the upper tree two to four times too resistive
-  (sign-off's extraction: 0.66 to 1.01 ohm per um), so the tree balanced
+  0.35 ns; the clock checks of sign-off pass. Found after the release run
+  by splitting each register's clock path on the release database: the
+  tree was balanced on an estimate that errs by branch, most on the long
+  nets of the upper tree, where the flow's clock-wire figure (the kit's 2.486 ohm per um)
+  is two to four times the extracted resistance (sign-off's extraction:
+  0.66 to 1.01 ohm per um), so the tree balanced
   against wire delays of up to 0.24 ns that route at 0.02 to 0.08 ns. A
   first trial with the routed layer mix but the kit's layer figures
   (1.54 ohm per um) routed at 0.535 ns, a second at the extracted 0.85 ohm
