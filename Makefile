@@ -39,9 +39,9 @@ PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/config.mk constraints/sense_func.
   flow/pins.tcl flow/scan_stitch.tcl flow/spares.tcl flow/ties.tcl flow/bank_registers.tcl flow/bank_release.tcl flow/set_rc.tcl
 REPORT_INPUTS = $(RESULTS)/3_place.odb constraints/sense_func.sdc constraints/sense_shift.sdc \
   flow/report_place.tcl flow/fastroute.tcl flow/set_rc.tcl
-CTS_INPUTS = $(RESULTS)/3_place.odb flow/config.mk constraints/sense_func.sdc flow/pre_cts.tcl flow/post_cts.tcl flow/clock_tree.tcl flow/delay_cell.tcl flow/set_rc.tcl
+CTS_INPUTS = $(RESULTS)/3_place.odb flow/config.mk constraints/sense_func.sdc flow/pre_cts.tcl flow/post_cts.tcl flow/delay_cell.tcl flow/set_rc.tcl
 ROUTE_INPUTS = $(RESULTS)/4_cts.odb flow/config.mk flow/fastroute.tcl flow/grt_repair.tcl flow/set_rc.tcl
-ECO_INPUTS = $(RESULTS)/5_4_route_pre_eco.odb flow/config.mk flow/fastroute.tcl flow/eco.tcl flow/clock_tree.tcl flow/electrical.tcl flow/delay_cell.tcl flow/set_rc.tcl flow/shift_hold.tcl \
+ECO_INPUTS = $(RESULTS)/5_4_route_pre_eco.odb flow/config.mk flow/fastroute.tcl flow/eco.tcl flow/delay_cell.tcl flow/set_rc.tcl flow/shift_hold.tcl \
   constraints/sense_func.sdc constraints/sense_shift.sdc
 FINAL_INPUTS = $(RESULTS)/5_route.odb flow/config.mk
 
@@ -114,9 +114,9 @@ $(STAMPS)/route: $(STAMPS)/route.hash
 # database at the end of that round.
 # A round that fails is reported in eco_failed.txt and the build goes on from the last database
 # written, so that sign-off still judges the routed design; the record names such a run.
-# A round runs only where the last one's extraction left a miss, the clk band and the SRAM clock
-# window included (it stops after reading that extraction otherwise), up to three rounds.
-ECO_ROUNDS = 3
+# A second round runs only where the first left a miss (it stops after reading the first's
+# extraction otherwise).
+ECO_ROUNDS = 2
 ECO_PARASITICS = $(WORK)/eco_parasitics
 SIGNOFF_EXTRACT = signoff run signoff/$(TOP).toml --only parasitics -j $(NUM_CORES) -D build=$(WORK)
 $(STAMPS)/eco: $(STAMPS)/eco.hash

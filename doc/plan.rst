@@ -510,6 +510,14 @@ two-flop synchronizers on its request and acknowledge:
      - ring to core
      - none, the ring side starts a configuration transfer itself
 
+The ring side acts on the level of the configuration request, never on an
+edge: it starts a transfer whenever the synchronized request is high, no
+transfer is in flight and the synchronized acknowledge is low. The core drops
+the request and raises the acknowledge on one edge, and a core reset does the
+reverse, so the two may pass their synchronizers a ring cycle apart in either
+order; acting on the level, the ring side neither loses a request nor starts
+a second transfer for one.
+
 Each handshake is four-phase. The sender loads its data register only while
 request and acknowledge are both low and holds it until the acknowledge
 returns. The held data registers have no reset, so a reset of the sender in

@@ -66,16 +66,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.55
 
 # clock tree
-# The kit's fanout limit of 8 binds the tree leaves too. The trunks are built for Metal4 and
-# Metal5 (flow/set_rc.tcl, flow/fastroute.tcl), where a sg13g2_buf_16 drives 600 um within the
-# slew target. Dummy loads are left out: the tree stage sizes each leaf buffer to its load
-# (flow/post_cts.tcl) and balances with trim buffers. The trials of runs/release_1_1.rst set
-# CTS_BUFS, CTS_DISTANCE and CTS_EXTRA in FLOW_ARGS, and SENSE_TREE_SIZING in the environment.
-CTS_DISTANCE ?= 600
-CTS_BUFS ?= sg13g2_buf_16
-CTS_EXTRA ?= -dont_use_dummy_load
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-  -distance_between_buffers $(CTS_DISTANCE) -buf_list {$(CTS_BUFS)} -root_buf sg13g2_buf_16 $(CTS_EXTRA)
+# the kit's fanout limit of 8 binds the tree leaves too
+export CTS_CLUSTER_SIZE = 8
+# 200 um between tree buffers takes the register tree from 17-18 to 11-12 levels and about 0.45 ns off the insertion
+export CTS_BUF_DISTANCE = 200
 export PRE_CTS_TCL = $(SENSE_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SENSE_FLOW)/post_cts.tcl

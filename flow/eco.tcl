@@ -13,9 +13,6 @@ source $::env(SENSE_FLOW)/set_rc.tcl
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 set hold_margin 0.03
-# release 1.0's slack at slow and its least hold, which the rounds keep
-set setup_aim 0.24
-set hold_aim 0.034
 
 # sign-off corners by flow corner
 set spef_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
@@ -58,75 +55,10 @@ proc shift_hold_misses {odb folder margin} {
 }
 
 source $::env(SENSE_FLOW)/delay_cell.tcl
-source $::env(SENSE_FLOW)/electrical.tcl
-
-source $::env(SENSE_FLOW)/clock_tree.tcl
-set core_clock [[[$block findInst u_core_clock_mux.u_cell] findITerm X] getNet]
-
-# clk registers by leaf, on sign-off's extraction at the slow corner
-proc leaf_arrivals {root} {
-  set leaves {}
-  foreach entry [tree_nets $root] {
-    set net [lindex $entry 0]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set times {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] || ![is_register [$iterm getInst]]} continue
-      set arrival [get_property [sta::get_port_pin_error pin [$iterm getName]] arrival_max_rise]
-      if {$arrival ne ""} { lappend times $arrival }
-    }
-    if {![llength $times]} continue
-    lappend leaves [list $net [$driver getInst] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
-      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
-  }
-  return $leaves
-}
-
-proc sram_arrivals {} {
-  set found {}
-  foreach inst [$::block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    dict set found [$inst getName] [get_property [sta::get_port_pin_error pin [$inst getName]/A_CLK] arrival_max_rise]
-  }
-  return $found
-}
-
-# least, mean and most register arrival, and the SRAMs' lead on the mean
-proc clock_figures {} {
-  set least ""
-  set most ""
-  set sum 0.0
-  set count 0
-  foreach leaf [leaf_arrivals $::core_clock] {
-    lassign $leaf net driver mean low high n
-    set sum [expr {$sum + $mean * $n}]
-    incr count $n
-    if {$least eq "" || $low < $least} { set least $low }
-    if {$most eq "" || $high > $most} { set most $high }
-  }
-  set mean [expr {$sum / $count}]
-  set leads {}
-  dict for {name arrival} [sram_arrivals] { lappend leads [expr {$mean - $arrival}] }
-  return [list $least $mean $most [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
-}
-
-set clock_band 0.35
-set sram_lead {0.3 0.5}
-proc clock_misses {} {
-  lassign [clock_figures] least mean most lead_low lead_high
-  utl::info FLW 1040 [format "clk registers %.3f to %.3f ns (mean %.3f, spread %.3f ns), SRAM lead %.3f to %.3f ns" \
-    $least $most $mean [expr {$most - $least}] $lead_low $lead_high]
-  set ::clock_out [expr {$most - $least > $::clock_band || $lead_low < [lindex $::sram_lead 0] || $lead_high > [lindex $::sram_lead 1]}]
-  return $::clock_out
-}
 
 proc misses {shift} {
-  set slew 0
-  set cap 0
-  foreach entry [near_limit_pins $::electrical_fraction slow] {
-    if {[lindex $entry 1] eq "slew"} { incr slew } else { incr cap }
-  }
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
   # sta::max_fanout_violation_count stopped this session with a segmentation fault after
   # read_spef, so the loads are counted in the database against the SDC's limit of 8; antenna
   # diodes are left out, as sign-off leaves them out of fanout
@@ -143,12 +75,11 @@ proc misses {shift} {
   foreach corner {slow fast} {
     lappend figures [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]
   }
-  utl::info FLW 980 [format "setup %.3f ns slow, %.3f ns fast; hold %.3f ns slow, %.3f ns fast; %d slew, %d capacitance pins over 90%%, %d fanout misses; %d shift hold misses" \
+  utl::info FLW 980 [format "setup %.3f ns slow, %.3f ns fast; hold %.3f ns slow, %.3f ns fast; %d slew, %d capacitance, %d fanout misses; %d shift hold misses" \
     {*}[lindex $figures 0] [lindex $figures 2] [lindex $figures 1] [lindex $figures 3] $slew $cap $fanout $shift]
   set setup [expr {min([lindex $figures 0], [lindex $figures 2])}]
   set hold [expr {min([lindex $figures 1], [lindex $figures 3])}]
-  set clock [clock_misses]
-  return [expr {$setup < $::setup_aim || $hold < $::hold_aim || $slew > 0 || $cap > 0 || $fanout > 0 || $shift > 0 || $clock}]
+  return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0 || $fanout > 0 || $shift > 0}]
 }
 
 # pins of every signal net, and the master and place of every instance
@@ -226,71 +157,35 @@ proc larger_master {master} {
   return ""
 }
 
-# drivers of every pin above 90% of its capacitance or slew limit at slow
-set electrical_fraction 0.9
-proc near_limit_drivers {} {
+proc upsize_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_capacitance -max_slew -violators
+  set text [utl::teeStringEnd]
   set drivers {}
-  foreach entry [near_limit_pins $::electrical_fraction slow] {
-    set name [lindex $entry 0]
-    set net NULL
-    if {[string first / $name] < 0} {
-      set bterm [$::block findBTerm $name]
-      if {$bterm ne "NULL"} { set net [$bterm getNet] }
-    } elseif {![catch {sta::sta_to_db_pin [sta::get_port_pin_error pin $name]} iterm] && $iterm ne "" && $iterm ne "NULL"} {
-      set net [$iterm getNet]
-    }
-    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
-    set driver [$net getFirstOutput]
-    set key [[$driver getInst] getName]/[[$driver getMTerm] getName]
-    if {![dict exists $drivers $key]} { dict set drivers $key [lindex $entry 4] }
+  foreach {- pin} [regexp -all -line -inline {^(\S+/\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $text] {
+    if {[catch {sta::sta_to_db_pin [sta::get_port_pin_error pin $pin]} iterm]} continue
+    if {$iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    dict set drivers [[$driver getInst] getName] 1
   }
-  return $drivers
-}
-
-# A driver that cannot grow (an SRAM output, or a cell at its largest size) gets a buffer beside
-# its pin, which then drives the loads.
-proc buffer_driver {driver name} {
-  set net [$driver getNet]
-  if {[llength [$net getBTerms]] || [$net isDoNotTouch]} { return 0 }
-  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_4] $name]
-  set out [odb::dbNet_create $::block net_$name]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    $iterm disconnect
-    $iterm connect $out
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $out
-  lassign [pin_xy $driver] x y
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  return 1
-}
-
-proc repair_near_limits {} {
   set swapped 0
-  set buffered 0
-  dict for {key ratio} [near_limit_drivers] {
-    set inst [$::block findInst [file dirname $key]]
-    set driver [$inst findITerm [file tail $key]]
-    set share [format "%.0f%%" [expr {100 * $ratio}]]
-    if {[$inst isDoNotTouch]} {
-      utl::warn FLW 994 "$key drives a pin at $share of its limit and is fixed"
+  foreach name [dict keys $drivers] {
+    set inst [$::block findInst $name]
+    if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
+      utl::warn FLW 994 "$name drives a net over its limit and cannot be resized"
       continue
     }
-    set bigger [expr {[[$inst getMaster] isBlock] ? "" : [larger_master [$inst getMaster]]}]
-    if {$bigger ne ""} {
-      utl::info FLW 995 "$key: [[$inst getMaster] getName] to [$bigger getName], a pin at $share of its limit on sign-off's parasitics"
-      $inst swapMaster $bigger
-      incr swapped
-    } elseif {[buffer_driver $driver eco_margin_${::round}_$buffered]} {
-      utl::info FLW 995 "$key: a buffer beside it, a pin at $share of its limit on sign-off's parasitics"
-      incr buffered
-    } else {
-      utl::warn FLW 994 "$key drives a pin at $share of its limit on a port or a fixed net, and is left"
+    set bigger [larger_master [$inst getMaster]]
+    if {$bigger eq ""} {
+      utl::warn FLW 994 "$name ([[$inst getMaster] getName]) drives a net over its limit and has no larger size"
+      continue
     }
+    utl::info FLW 995 "$name: [[$inst getMaster] getName] to [$bigger getName], over a limit on sign-off's parasitics"
+    $inst swapMaster $bigger
+    incr swapped
   }
-  utl::info FLW 996 "ECO round $::round: $swapped drivers a size up and $buffered buffered for the 90% margin"
+  return $swapped
 }
 utl::info FLW 981 "ECO round $round, before:"
 set start_odb $::env(RESULTS_DIR)/[expr {$round == 1 ? "5_4_route_pre_eco" : "5_route"}].odb
@@ -305,115 +200,7 @@ if {![misses $shift_misses]} {
 set start [clock seconds]
 remove_fillers
 lassign [snapshot] old_nets old_insts
-# the incremental router tracks only the nets created or changed after it starts
-global_route -start_incremental
-repair_near_limits
-
-# clock balance
-# Each leaf with a register more than 0.3 ns before the latest one gets trim buffers below its
-# leaf buffer, which then drives only the trim, so that the trunk keeps the wire that sign-off
-# extracted. Each SRAM whose lead on the register mean, moved by this round's trims, is over the
-# window gets trims in front of its clock pin.
-set trim_step 0.10
-proc add_trim {net loads name {master sg13g2_buf_2}} {
-  lassign [[[$net getFirstOutput] getInst] getLocation] x y
-  return [[[add_clock_buffer $net $loads $master $name $x $y] findITerm X] getNet]
-}
-
-set trims 0
-set trimmed_leaves 0
-set sram_trims 0
-set mean_before [lindex [clock_figures] 1]
-set srams_before [sram_arrivals]
-set leaves [expr {$clock_out ? [leaf_arrivals $core_clock] : {}}]
-set means [lsort -real [lmap leaf $leaves {lindex $leaf 2}]]
-set latest [expr {[llength $means] ? [lindex $means end] : 0.0}]
-set most [tcl::mathfunc::max 0.0 {*}[lmap leaf $leaves {lindex $leaf 4}]]
-set goal [expr {$most - ($clock_band - 0.05)}]
-set shift_sum 0.0
-set registers 0
-foreach leaf $leaves {
-  lassign $leaf net driver mean low high count
-  incr registers $count
-  set stages [expr {int(ceil(($goal - $low) / $trim_step))}]
-  if {$stages <= 0} continue
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [is_register [$iterm getInst]]} { lappend loads $iterm }
-  }
-  # The last trim drives the registers and takes the leaf driver's size: a sg13g2_buf_2 there
-  # gave 0.32 ns of clock slew at typ (trial A, against 0.15 ns).
-  set leaf_master [[[[$net getFirstOutput] getInst] getMaster] getName]
-  if {![string match sg13g2_buf_* $leaf_master] || $leaf_master eq "sg13g2_buf_1"} { set leaf_master sg13g2_buf_4 }
-  for {set k 0} {$k < $stages} {incr k} {
-    set net [add_trim $net $loads clkbuf_trim_eco_${round}_$trims [expr {$k == $stages - 1 ? $leaf_master : "sg13g2_buf_2"}]]
-    incr trims
-  }
-  incr trimmed_leaves
-  set shift_sum [expr {$shift_sum + $stages * $trim_step * $count}]
-}
-set mean_after [expr {$mean_before + ($registers ? $shift_sum / $registers : 0.0)}]
-# A late SRAM moves its tap to the branch buffer of the ungated tree whose extracted arrival,
-# with the tap's own delay, lands nearest 0.4 ns ahead of the register mean.
-proc tap_sources {} {
-  set nodes {}
-  foreach entry [tree_nets $::core_clock] {
-    lassign $entry net branch leaf
-    if {$leaf || $branch ne "free" || [$net getFirstOutput] eq "NULL" || [load_count $net] >= 8} continue
-    set driver [[$net getFirstOutput] getInst]
-    if {![is_tree_buffer $driver] || [string match clkbuf_sram_* [$driver getName]] || [string match clkbuf_trim_eco_* [$driver getName]]} continue
-    set arrival [get_property [sta::get_port_pin_error pin [output_pin $driver]] arrival_max_rise]
-    if {$arrival ne ""} { lappend nodes [list $driver $arrival] }
-  }
-  return $nodes
-}
-
-proc sram_tap {pin} {
-  set insts {}
-  set driver [[[$pin getNet] getFirstOutput] getInst]
-  while {[string match clkbuf_sram_* [$driver getName]] || [string match clkbuf_trim_eco_* [$driver getName]]} {
-    lappend insts $driver
-    set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
-  }
-  return $insts
-}
-
-set retapped 0
-set sources {}
-dict for {name arrival} [expr {$clock_out ? $srams_before : {}}] {
-  set lead [expr {$mean_after - $arrival}]
-  if {$lead < [lindex $sram_lead 0]} {
-    if {![llength $sources]} { set sources [tap_sources] }
-    set pin [[$block findInst $name] findITerm A_CLK]
-    set aim [expr {$mean_after - 0.4}]
-    lassign [pin_xy $pin] px py
-    set best {}
-    foreach node $sources {
-      lassign $node inst node_arrival
-      set length [expr {[distance [list $px $py] [$inst getLocation]] / double([$block getDbUnitsPerMicron])}]
-      set delay [expr {0.1 * max(1, ceil($length / 400.0)) + 0.0003 * $length}]
-      set cost [expr {$length / 1000.0 + abs($node_arrival + $delay - $aim) / 0.05}]
-      if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $inst $node_arrival $delay] }
-    }
-    remove_tap [sram_tap $pin]
-    set tap [build_tap clkbuf_sram_eco_${round}_$retapped [lindex $best 1] $pin]
-    utl::warn FLW 1041 [format "%s leads the register mean by %.3f ns, under the window; tap of %d buffers moved to %s (%.3f ns, about %.3f ns more)" \
-      $name $lead [llength $tap] [[lindex $best 1] getName] [lindex $best 2] [lindex $best 3]]
-    incr retapped
-    continue
-  }
-  set stages [expr {int(ceil(($lead - [lindex $sram_lead 1] + 0.05) / $trim_step))}]
-  if {$stages <= 0} continue
-  set pin [[$block findInst $name] findITerm A_CLK]
-  set net [$pin getNet]
-  for {set k 0} {$k < $stages} {incr k} {
-    set net [add_trim $net [list $pin] clkbuf_trim_eco_${round}_$trims]
-    incr trims
-    incr sram_trims
-  }
-}
-utl::info FLW 1042 [format "ECO round %d: latest leaf %.3f ns, goal %.3f ns; %d trim buffers below %d early leaves and %d in front of SRAMs, %d SRAM taps moved" \
-  $round $latest $goal [expr {$trims - $sram_trims}] $trimmed_leaves $sram_trims $retapped]
+upsize_violators
 
 # The resizer estimates the nets that it changes from placement. Global-route trees on a routed
 # database miss pins (from the guides, and after a fresh global route at the cells that an
@@ -424,14 +211,15 @@ estimate_parasitics -placement
 read_parasitics $before
 
 # repair_timing switches to global-route trees on a routed design, so it is shown an unrouted one
+global_route -start_incremental
 rename design_is_routed routed_design
 proc design_is_routed {args} { return 0 }
 # scan_en and test_mode are constant under case analysis, which repair_design skips
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin $setup_aim -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin [expr {$hold_aim + 0.01}] -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
 rename design_is_routed {}
 rename routed_design design_is_routed
 
@@ -454,17 +242,6 @@ foreach entry $shift_short {
   set setup [get_property $pin slack_max]
   if {$setup ne "" && $setup < 1.5} {
     utl::warn FLW 998 [format "%s keeps %.3f ns shift hold slack, func setup slack %.3f ns" $name $slack $setup]
-    incr shift_kept
-    continue
-  }
-  # a pin on a fixed net (the SRAM pin buffers) takes the cell at the input of the buffer that drives it
-  while {[[$iterm getNet] isDoNotTouch]} {
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} break
-    set iterm [[$driver getInst] findITerm A]
-  }
-  if {[[$iterm getNet] isDoNotTouch]} {
-    utl::warn FLW 998 [format "%s keeps %.3f ns shift hold slack on a fixed net" $name $slack]
     incr shift_kept
     continue
   }
@@ -524,14 +301,7 @@ utl::info FLW 986 "ECO round $round: [drt::detailed_route_num_drvs] router viola
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-if {![design_is_routed]} {
-  set open {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend open [$net getName] }
-  }
-  orfs_write_db $::env(RESULTS_DIR)/5_route_unrouted.odb
-  utl::error FLW 985 "the ECO left [llength $open] unrouted nets: [lrange $open 0 9]"
-}
+if {![design_is_routed]} { utl::error FLW 985 "the ECO left unrouted nets" }
 
 # extraction drops the router's patches, so the database is written before sign-off reads it
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -3,7 +3,72 @@ set dbu [$block getDbUnitsPerMicron]
 set core_clock [[[$block findInst u_core_clock_mux.u_cell] findITerm X] getNet]
 set ring_mux [$block findInst u_ring_clock_mux.u_cell]
 
-source $::env(SENSE_FLOW)/clock_tree.tcl
+proc is_tree_buffer {inst} {
+  return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+}
+
+proc is_clock_gate {inst} {
+  return [expr {[$inst findITerm GCLK] ne "NULL"}]
+}
+
+proc is_register {inst} {
+  return [expr {![is_tree_buffer $inst] && ![is_clock_gate $inst] && ![[$inst getMaster] isBlock]}]
+}
+
+proc output_net {inst} {
+  set out [$inst getFirstOutput]
+  if {$out eq "NULL"} { return "NULL" }
+  return [$out getNet]
+}
+
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { incr count } }
+  return $count
+}
+
+proc output_pin {inst} {
+  return "[$inst getName]/[[[$inst getFirstOutput] getMTerm] getName]"
+}
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} { lassign [[$iterm getInst] getLocation] x y }
+  return [list $x $y]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Nets of a tree as {net branch leaf} triples. The branch is the clock gate above the net, or
+# "free" on the ungated part; a leaf drives registers and no buffer. Dummy loads have no output
+# net and count as neither.
+proc tree_nets {root} {
+  set found {}
+  set pending [list [list $root free]]
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net branch
+    set registers 0
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set out [output_net $inst]
+      if {[is_register $inst]} {
+        incr registers
+      } elseif {[is_clock_gate $inst] && $out ne "NULL"} {
+        lappend pending [list $out [$inst getName]]
+      } elseif {[is_tree_buffer $inst] && $out ne "NULL"} {
+        incr buffers
+        lappend pending [list $out $branch]
+      }
+    }
+    lappend found [list $net $branch [expr {$registers > 0 && $buffers == 0}]]
+  }
+  return $found
+}
 
 # spare flops back to their ties
 set clusters {}
@@ -193,98 +258,44 @@ proc slow_arrival {pin {clock clk}} {
   return [expr {[dict get $times $clock slow] * 1e9}]
 }
 
-# tree buffer sizes
-# The tree builder gives every tree buffer its characterization buffer. Each buffer of both
-# trees now takes the smallest size whose loads see at most the slew target at the slow corner,
-# starting from sg13g2_buf_4 and growing a step a pass where a load is over.
-set tree_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set slew_target [expr {[info exists ::env(SENSE_TREE_SLEW)] ? $::env(SENSE_TREE_SLEW) : 0.18}]
-
-proc tree_drivers {roots} {
-  set drivers {}
-  foreach root $roots {
-    foreach entry [tree_nets $root] {
-      set driver [[lindex $entry 0] getFirstOutput]
-      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-      lappend drivers [list [$driver getInst] [lindex $entry 0]]
-    }
+proc add_clock_buffer {net loads master name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set out [odb::dbNet_create $block clknet_$name]
+  $out setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $out
   }
-  return $drivers
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
-proc worst_load_slew {net} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set slew [get_property [sta::get_port_pin_error pin [$iterm getName]] slew_max]
-    if {$slew ne "" && $slew > $worst} { set worst $slew }
-  }
-  return $worst
-}
-
-set tree_roots [list $core_clock [[$ring_mux findITerm X] getNet]]
-set sizing [expr {[info exists ::env(SENSE_TREE_SIZING)] ? $::env(SENSE_TREE_SIZING) : "leaves"}]
-set drivers {}
-foreach entry [tree_drivers $tree_roots] {
-  set leaf 1
-  foreach iterm [[lindex $entry 1] getITerms] {
-    if {![$iterm isOutputSignal] && ![is_register [$iterm getInst]]} { set leaf 0 }
-  }
-  if {$sizing eq "all" || ($sizing in {leaves graded} && $leaf)} { lappend drivers [list {*}$entry 0 $slew_target] }
-  if {$sizing eq "graded" && !$leaf} { lappend drivers [list {*}$entry 1 0.12] }
-}
-foreach entry $drivers {
-  [lindex $entry 0] swapMaster [[ord::get_db] findMaster [lindex $tree_sizes [lindex $entry 2]]]
-}
-for {set pass 0} {$pass < 4} {incr pass} {
-  estimate_parasitics -placement
-  set grown 0
-  foreach entry $drivers {
-    lassign $entry inst net smallest target
-    if {[worst_load_slew $net] <= $target} continue
-    set step [lsearch $tree_sizes [[$inst getMaster] getName]]
-    if {$step < 0 || $step == [llength $tree_sizes] - 1} continue
-    $inst swapMaster [[ord::get_db] findMaster [lindex $tree_sizes [expr {$step + 1}]]]
-    incr grown
-  }
-  utl::info FLW 968 "tree sizing pass $pass: $grown of [llength $drivers] tree buffers grown a size"
-  if {!$grown} break
-}
-set counts {}
-foreach entry $drivers { dict incr counts [[[lindex $entry 0] getMaster] getName] }
-set over 0
-foreach entry $drivers { if {[worst_load_slew [lindex $entry 1]] > [lindex $entry 3]} { incr over } }
-utl::info FLW 969 "tree buffers by size: $counts; $over nets over the $slew_target ns slew target"
-
-# tree balance
+# leaf balance
 # The tree builder balances each clock gate's subtree against the ungated tree only on average,
-# and leaves its leaves up to 0.4 ns apart at the slow corner. The goal is 0.25 ns ahead of the
-# latest leaf. Each tree node gets the whole stages of delay that every leaf below it lacks,
-# as buffers in front of its driver, so that a branch that is early as a whole takes one chain
-# rather than one on each leaf; leaves take the rest to the nearest stage. A late leaf cannot
-# be made earlier, so only early ones move.
-proc register_mean {net} {
-  set sum 0.0
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || ![is_register [$iterm getInst]]} continue
-    set arrival [slow_arrival [$iterm getName]]
-    if {$arrival eq ""} continue
-    set sum [expr {$sum + $arrival}]
-    incr count
+# and leaves its leaves up to 0.4 ns apart at the slow corner. Each leaf whose registers' mean
+# lies more than half a stage before the target, 0.25 ns ahead of the latest leaf, gets buffers
+# in front of its driver. A late leaf cannot be made earlier, so only early ones move.
+proc leaf_means {root} {
+  set means {}
+  foreach entry [tree_nets $root] {
+    lassign $entry net branch leaf
+    if {!$leaf} continue
+    set sum 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![is_register [$iterm getInst]]} continue
+      set arrival [slow_arrival [$iterm getName]]
+      if {$arrival eq ""} continue
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+    if {$count} { lappend means [list $net [expr {$sum / $count}]] }
   }
-  return [expr {$count ? $sum / $count : ""}]
-}
-
-proc tree_children {net} {
-  set children {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set out [output_net $inst]
-    if {$out ne "NULL" && ([is_tree_buffer $inst] || [is_clock_gate $inst])} { lappend children $out }
-  }
-  return $children
+  return $means
 }
 
 proc clock_input {inst} {
@@ -292,49 +303,28 @@ proc clock_input {inst} {
   return [$inst findITerm A]
 }
 
-# least delay that every register below a net lacks to reach the goal
-proc subtree_need {net goal} {
-  set mean [register_mean $net]
-  set need [expr {$mean eq "" ? 1e9 : $goal - $mean}]
-  foreach child [tree_children $net] { set need [expr {min($need, [subtree_need $child $goal])}] }
-  set ::need($net) $need
-  return $need
-}
-
-proc place_trims {net applied step} {
-  set children [tree_children $net]
-  set open [expr {$::need($net) - $applied}]
-  set count [expr {$::need($net) >= 1e9 ? 0 : int(floor($open / $step + ([llength $children] ? 0.0 : 0.5)))}]
-  if {$count > 0 && [$net getFirstOutput] ne "NULL"} {
+set step 0.12
+set trimmed 0
+set trim_buffers 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set means [leaf_means $core_clock]
+  set latest [tcl::mathfunc::max {*}[lmap entry $means {lindex $entry 1}]]
+  if {$pass == 0} { set goal [expr {$latest - 0.25}] }
+  set added 0
+  foreach entry $means {
+    lassign $entry net arrival
+    set count [expr {int(floor(($goal - $arrival) / $step + 0.5))}]
+    if {$count <= 0} continue
     set driver [[$net getFirstOutput] getInst]
     lassign [$driver getLocation] x y
     for {set k 0} {$k < $count} {incr k} {
       set pin [clock_input $driver]
-      add_clock_buffer [$pin getNet] [list $pin] sg13g2_buf_2 clkbuf_trim_$::trim_buffers $x $y
-      incr ::trim_buffers
+      add_clock_buffer [$pin getNet] [list $pin] sg13g2_buf_2 clkbuf_trim_$trim_buffers $x $y
+      incr trim_buffers
+      incr added
     }
-    incr ::trimmed
-    set applied [expr {$applied + $count * $step}]
+    if {$pass == 0} { incr trimmed }
   }
-  foreach child $children { place_trims $child $applied $step }
-}
-
-set step 0.12
-set ::trimmed 0
-set ::trim_buffers 0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set means {}
-  foreach entry [tree_nets $core_clock] {
-    set mean [register_mean [lindex $entry 0]]
-    if {$mean ne ""} { lappend means $mean }
-  }
-  set latest [tcl::mathfunc::max {*}$means]
-  if {$pass == 0} { set goal [expr {$latest - 0.25}] }
-  set before $::trim_buffers
-  array unset ::need
-  subtree_need $core_clock $goal
-  foreach child [tree_children $core_clock] { place_trims $child 0.0 $step }
-  set added [expr {$::trim_buffers - $before}]
   detailed_placement
   estimate_parasitics -placement
   utl::info FLW 978 [format "pass %d: latest leaf %.3f ns, %d delay buffers added" $pass $latest $added]
@@ -342,7 +332,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
   # a buffer gains less than the first estimate, so the later passes count the rest in smaller steps
   set step 0.09
 }
-utl::info FLW 979 "$::trim_buffers delay buffers in front of $::trimmed tree nodes"
+utl::info FLW 979 "$trim_buffers delay buffers in front of $trimmed early leaves"
 
 # SRAM clocks
 # The macro read takes about 6.5 ns of the period, so each SRAM is clocked 0.3 to 0.5 ns ahead
@@ -365,6 +355,39 @@ set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend srams $inst }
 }
+# A tap is a chain of buffers from the branch buffer to the macro, one for every 400 um.
+proc remove_tap {insts} {
+  foreach inst $insts {
+    set net [output_net $inst]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+  }
+}
+
+proc build_tap {name node pin} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  lassign [$node getLocation] sx sy
+  lassign [pin_xy $pin] px py
+  set stages [expr {max(1, int(ceil([distance [list $sx $sy] [list $px $py]] / (400.0 * [$block getDbUnitsPerMicron]))))}]
+  set insts {}
+  set net [output_net $node]
+  for {set k 0} {$k < $stages} {incr k} {
+    set buffer [odb::dbInst_create $block $master ${name}_$k]
+    set out [odb::dbNet_create $block clknet_${name}_$k]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    set fraction [expr {double($k) / $stages}]
+    $buffer setLocation [expr {int($sx + ($px - $sx) * $fraction)}] [expr {int($sy + ($py - $sy) * $fraction)}]
+    $buffer setPlacementStatus PLACED
+    lappend insts $buffer
+    set net $out
+  }
+  $pin connect $net
+  return $insts
+}
+
 set aim {}
 set taps {}
 foreach sram $srams {

@@ -16,13 +16,6 @@ set ::sense_rc_fit {Metal2 1.356e-4 Metal3 1.633e-4 Metal4 1.583e-4 Metal5 1.843
 set ::sense_rc_res {Metal1 8.54576E-03 Metal2 2.53519E-03 Metal3 1.54329E-03 Metal4 6.31424E-04 Metal5 6.84051E-04}
 # routed length share per layer in the same database, for the placement estimate
 set ::sense_rc_share {Metal2 0.127 Metal3 0.318 Metal4 0.204 Metal5 0.351}
-# Clock trunks on Metal4 and Metal5, fitted to sign-off's extraction of a routed trial of this
-# tree (runs/release_1_1.rst): 0.44 ohm per um of wire on either layer and 20 ohm a via, with
-# 25 to 46 vias a net, which the estimate folds into 1.2 ohm per um, the figure of the nets over
-# 800 um; 0.125 fF per um on Metal4 and 0.156 on Metal5 before the corner's scaling. Units are
-# kohm and pF per um.
-set ::sense_trunk_res 1.2e-3
-set ::sense_trunk_cap {Metal4 1.25e-4 Metal5 1.56e-4}
 
 # A session with the slow corner alone (flow/report_place.tcl) sets ::sense_rc_one_corner and
 # gets the slow values without a corner name.
@@ -36,13 +29,9 @@ foreach {name scale} $::sense_rc_corners {
       -capacitance [expr {$cap * $scale}]
     set signal [expr {$signal + $cap * $scale * [dict get $::sense_rc_share $layer]}]
   }
+  # the clock wires keep the kit's estimate, to which the trees and their balance were built
   set_wire_rc {*}$corner -signal -resistance 2.07259E-03 -capacitance $signal
-  # Clock trunks (the nets between tree buffers) are routed on Metal5 across and Metal4 up and
-  # down (flow/fastroute.tcl), and the tree is built on those layers' figures. Leaf nets take the
-  # signal figures above.
-  set_wire_rc {*}$corner -clock \
-    -h_resistance $::sense_trunk_res -h_capacitance [expr {[dict get $::sense_trunk_cap Metal5] * $scale}] \
-    -v_resistance $::sense_trunk_res -v_capacitance [expr {[dict get $::sense_trunk_cap Metal4] * $scale}]
+  set_wire_rc {*}$corner -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
   foreach {via ohms} {Via1 20.0e-3 Via2 20.0e-3 Via3 20.0e-3 Via4 20.0e-3 TopVia1 4.0e-3 TopVia2 2.2e-3} {
     set_layer_rc {*}$corner -via $via -resistance $ohms
   }

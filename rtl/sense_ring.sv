@@ -191,12 +191,14 @@ module sense_ring
     end
 
     // configuration sender
+    // The core's request is a level. A transfer starts whenever it is high, no
+    // transfer is in flight and the acknowledge is low, so a request and an
+    // acknowledge that change on one core edge may pass their synchronizers in
+    // either order without losing a request or starting a second transfer.
     logic cfg_launch;
-    logic fetch_seen;
-    logic fetch_rise;
 
-    assign fetch_rise = fetch_sync && !fetch_seen;
-    assign cfg_launch = commit_write || clear_write || (cfg_pending && !cfg_req && !cfg_ack_sync);
+    assign cfg_launch = commit_write || clear_write ||
+                        ((cfg_pending || fetch_sync) && !cfg_req && !cfg_ack_sync);
 
     // pending starts set, so the reset values go to the core once the ring leaves reset
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
@@ -204,7 +206,6 @@ module sense_ring
             cfg_req     <= 1'b0;
             cfg_pending <= 1'b1;
             cfg_count   <= 2'd0;
-            fetch_seen  <= 1'b0;
         end else begin
             if (cfg_launch) begin
                 cfg_req   <= 1'b1;
@@ -212,8 +213,7 @@ module sense_ring
             end else if (cfg_req && cfg_ack_sync) begin
                 cfg_req <= 1'b0;
             end
-            cfg_pending <= (cfg_pending || fetch_rise) && !cfg_launch;
-            fetch_seen  <= fetch_sync;
+            cfg_pending <= cfg_pending && !cfg_launch;
         end
     end
 
