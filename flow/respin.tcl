@@ -359,47 +359,73 @@ dict set gates pivot_core [list [$flop getName] [$set_mux getName]]
 
 # sticky pivot fault, ring side
 # The clear bit loses its gating by the mirror bit, whose input on the AND moves to another input of
-# that AND. The read data takes the mirror bit through a spare mux on the STATUS decode.
+# that AND. Bit 1 of the read data takes the mirror bit in a STATUS read through a spare mux in
+# front of that bit's register, selected by the read acceptance AND the STATUS decode.
 set mirror [register "u_ring.mirror_pivot_fault"]
 set clear [register "u_ring.clear_pivot_fault"]
 set length_mirror [register "u_ring.mirror_length_error"]
 set read_flop [register "u_ring.ring_out_data\[1\]"]
 set mirror_net [pin_net $mirror Q]
 
+# hold and shift delay cells can stand between the mirror and the AND
 set gate [logic_driver [pin_net $clear D]]
 if {![regexp {^sg13g2_and\d_} [[$gate getMaster] getName]]} { utl::error FLW 1008 "[$gate getName] is no AND" }
 set gate_inputs {}
 set mirror_pin ""
 foreach iterm [$gate getITerms] {
   if {![$iterm isInputSignal]} continue
-  if {[$iterm getNet] eq $mirror_net} { set mirror_pin [[$iterm getMTerm] getName] } else { lappend gate_inputs [$iterm getNet] }
+  if {[logic_driver [$iterm getNet]] eq $mirror} { set mirror_pin [[$iterm getMTerm] getName] } else { lappend gate_inputs [$iterm getNet] }
 }
 if {$mirror_pin eq ""} { utl::error FLW 1008 "[$gate getName] does not read [$mirror getName]" }
-
-# the STATUS decode is the net that both that AND and the read gate of LENGTH_ERROR take
-set status_decode ""
-foreach iterm [functional_loads [pin_net $length_mirror Q]] {
-  foreach other [[$iterm getInst] getITerms] {
-    if {[$other isInputSignal] && [$other getNet] ne "NULL" && [lsearch -exact $gate_inputs [$other getNet]] >= 0} {
-      set status_decode [$other getNet]
-    }
-  }
-}
-if {$status_decode eq ""} { utl::error FLW 1009 "the STATUS decode was not found" }
 connect $gate $mirror_pin [lindex $gate_inputs 0]
 
-set select [logic_driver [pin_net $read_flop D]]
-if {![regexp {^sg13g2_mux2_} [[$select getMaster] getName]]} { utl::error FLW 1008 "[$select getName] is no mux" }
-set read_value [pin_net $select A1]
-set prefix [nearest_cluster [centre [list $select $mirror [driver $status_decode]]] {mux}]
+# The STATUS decode is the partner of the length error bit in its AND-OR read gate, and the read
+# acceptance the partner of that gate's output in the gate that chooses between read data and the
+# forwarded slot for bit 0.
+proc partner {inst pin} {
+  set pairs {A1 A2 A2 A1 B1 B2 B2 B1}
+  if {![regexp {^sg13g2_(a21oi|a21o|a221oi|a22oi|a22o|a2111oi)_} [[$inst getMaster] getName]] || ![dict exists $pairs $pin]} {
+    utl::error FLW 1009 "[$inst getName] ([[$inst getMaster] getName]) has no AND partner for $pin"
+  }
+  return [[$inst findITerm [dict get $pairs $pin]] getNet]
+}
+set read_gate ""
+foreach iterm [functional_loads [pin_net $length_mirror Q]] {
+  if {![is_buffer [$iterm getInst]]} { set read_gate $iterm }
+}
+if {$read_gate eq ""} { utl::error FLW 1009 "the read gate of [$length_mirror getName] was not found" }
+set status_decode [partner [$read_gate getInst] [[$read_gate getMTerm] getName]]
+set read_out [[[$read_gate getInst] findITerm Y] getNet]
+set loads [functional_loads $read_out]
+if {[llength $loads] != 1} { utl::error FLW 1009 "[$read_out getName] has [llength $loads] loads, one wanted" }
+set read_accept [partner [[lindex $loads 0] getInst] [[[lindex $loads 0] getMTerm] getName]]
+
+# the mux goes in at the output of the logic behind bit 1, ahead of its delay cells
+set path [[$read_flop findITerm D] getNet]
+set entry [$read_flop findITerm D]
+while {[is_buffer [driver $path]]} {
+  set entry [[driver $path] findITerm A]
+  set path [$entry getNet]
+}
+set prefix [nearest_cluster [centre [list [driver $path] $mirror [driver $status_decode] [driver $read_accept]]] {mux nand inverter}]
 set read_mux [spare $prefix mux]
+set status_nand [spare $prefix nand]
+set status_inverter [spare $prefix inverter]
+set status_read_n [new_net respin_status_read_n]
+set status_read [new_net respin_status_read]
+connect $status_nand A $read_accept
+connect $status_nand B $status_decode
+connect $status_nand Y $status_read_n
+connect $status_inverter A $status_read_n
+connect $status_inverter Y $status_read
 set status_value [new_net respin_read_status_1]
-connect $read_mux A0 $read_value
+connect $read_mux A0 $path
 connect $read_mux A1 $mirror_net
-connect $read_mux S $status_decode
+connect $read_mux S $status_read
 connect $read_mux X $status_value
-connect $select A1 $status_value
-dict lappend gates pivot_ring [$read_mux getName]
+connect [$entry getInst] [[$entry getMTerm] getName] $status_value
+utl::info FLW 1020 "STATUS read of bit 1: decode [$status_decode getName], acceptance [$read_accept getName], in front of [[$entry getInst] getName]"
+dict lappend gates pivot_ring [$read_mux getName] [$status_nand getName] [$status_inverter getName]
 
 foreach inst $used { $inst setDoNotTouch 1 }
 dict for {change cells} $gates { utl::info FLW 1011 "$change: [llength $cells] spare cells, $cells" }
