@@ -71,15 +71,72 @@ proc misses {shift} {
     }
     if {$loads > 8} { incr fanout }
   }
+  set far [llength [far_clock_nets]]
   set figures {}
   foreach corner {slow fast} {
     lappend figures [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]
   }
-  utl::info FLW 980 [format "setup %.3f ns slow, %.3f ns fast; hold %.3f ns slow, %.3f ns fast; %d slew, %d capacitance, %d fanout misses; %d shift hold misses" \
-    {*}[lindex $figures 0] [lindex $figures 2] [lindex $figures 1] [lindex $figures 3] $slew $cap $fanout $shift]
+  utl::info FLW 980 [format "setup %.3f ns slow, %.3f ns fast; hold %.3f ns slow, %.3f ns fast; %d slew, %d capacitance, %d fanout misses; %d shift hold misses; %d clock nets with a register over %.3f ns" \
+    {*}[lindex $figures 0] [lindex $figures 2] [lindex $figures 1] [lindex $figures 3] $slew $cap $fanout $shift $far $::clock_sink_slew]
   set setup [expr {min([lindex $figures 0], [lindex $figures 2])}]
   set hold [expr {min([lindex $figures 1], [lindex $figures 3])}]
-  return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0 || $fanout > 0 || $shift > 0}]
+  return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0 || $fanout > 0 || $shift > 0 || $far > 0}]
+}
+
+# Register clock pins over this slew at slow stand far from their leaf buffer. The tree stage
+# legalized some leaf buffers of the loader's gated trees on the far side of an aliased bank, and
+# their routed leaf nets (about 0.2 pF) gave 165 ps at typ against sign-off's 150 ps.
+set clock_sink_slew 0.130
+
+proc far_clock_nets {} {
+  set nets {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew eq "" || $slew <= $::clock_sink_slew} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} continue
+    dict set nets [[$iterm getNet] getName] 1
+  }
+  return [dict keys $nets]
+}
+
+# Each such net gets a buffer of its driver's size at the centre of its registers, which takes them
+# over, so the long wire drives one buffer input.
+proc buffer_far_sinks {} {
+  set count 0
+  foreach name [far_clock_nets] {
+    set net [$::block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+      utl::warn FLW 1043 "$name is over the clock slew target and has no tree buffer as its driver"
+      continue
+    }
+    set sinks {}
+    set x 0
+    set y 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] ix iy
+      incr x $ix
+      incr y $iy
+      lappend sinks $iterm
+    }
+    set master [[$driver getInst] getMaster]
+    set buffer [odb::dbInst_create $::block $master clkbuf_eco_leaf_${::round}_$count]
+    set leaf [odb::dbNet_create $::block clknet_eco_leaf_${::round}_$count]
+    $leaf setSigType CLOCK
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  utl::info FLW 1044 "ECO round $::round: $count clock nets with a register over $::clock_sink_slew ns at slow buffered at their registers"
+  return $count
 }
 
 # pins of every signal net, and the master and place of every instance
@@ -201,6 +258,7 @@ set start [clock seconds]
 remove_fillers
 lassign [snapshot] old_nets old_insts
 upsize_violators
+buffer_far_sinks
 
 # The resizer estimates the nets that it changes from placement. Global-route trees on a routed
 # database miss pins (from the guides, and after a fresh global route at the cells that an
