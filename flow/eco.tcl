@@ -258,7 +258,6 @@ set start [clock seconds]
 remove_fillers
 lassign [snapshot] old_nets old_insts
 upsize_violators
-buffer_far_sinks
 
 # The resizer estimates the nets that it changes from placement. Global-route trees on a routed
 # database miss pins (from the guides, and after a fresh global route at the cells that an
@@ -270,6 +269,8 @@ read_parasitics $before
 
 # repair_timing switches to global-route trees on a routed design, so it is shown an unrouted one
 global_route -start_incremental
+# new nets need the incremental global route running, or they get no guides and stay unrouted
+buffer_far_sinks
 rename design_is_routed routed_design
 proc design_is_routed {args} { return 0 }
 # scan_en and test_mode are constant under case analysis, which repair_design skips
