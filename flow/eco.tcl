@@ -264,13 +264,14 @@ upsize_violators
 # earlier round moved), and stop the resizer with RSZ-0074.
 # Sign-off's parasitics then replace the estimates of every net that is left as it was, and are
 # read again after the estimate because the resizer stops on parasitics read before it (EST-0104).
+# The clock-net buffers come first, with the incremental global route running, so that their new
+# nets get guides and their estimates come with the rest.
+global_route -start_incremental
+buffer_far_sinks
 estimate_parasitics -placement
 read_parasitics $before
 
 # repair_timing switches to global-route trees on a routed design, so it is shown an unrouted one
-global_route -start_incremental
-# new nets need the incremental global route running, or they get no guides and stay unrouted
-buffer_far_sinks
 rename design_is_routed routed_design
 proc design_is_routed {args} { return 0 }
 # scan_en and test_mode are constant under case analysis, which repair_design skips
