@@ -114,9 +114,9 @@ $(STAMPS)/route: $(STAMPS)/route.hash
 # database at the end of that round.
 # A round that fails is reported in eco_failed.txt and the build goes on from the last database
 # written, so that sign-off still judges the routed design; the record names such a run.
-# A second round runs only where the first left a miss (it stops after reading the first's
-# extraction otherwise).
-ECO_ROUNDS = 2
+# A round runs only where the last one left a miss (it stops after reading the last extraction
+# otherwise). The third is for a driver that one size up left over its limit.
+ECO_ROUNDS = 3
 ECO_PARASITICS = $(WORK)/eco_parasitics
 SIGNOFF_EXTRACT = signoff run signoff/$(TOP).toml --only parasitics -j $(NUM_CORES) -D build=$(WORK)
 $(STAMPS)/eco: $(STAMPS)/eco.hash
