@@ -266,7 +266,7 @@ ci-function:
 ci:
 	@mkdir -p $(CI_OUT)
 	@passed=0; failed=0; \
-	for step in ci-function ci-place; do \
+	for step in ci-function ci-place check-crossing; do \
 	  if $(MAKE) --no-print-directory $$step NUM_CORES=8; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "CI step $$step failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
@@ -275,3 +275,4 @@ ci:
 include flow/respin.mk
 include flow/handoff.mk
 include flow/reports.mk
+include tests/crossing/crossing.mk

@@ -197,13 +197,14 @@ generator.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, then synthesis, floorplan and placement with the placed-timing gate, `make check-floorplan`, the four-state reset check and `signoff run --early` |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`; synthesis, floorplan and placement, then the placement report, which prints placed WNS, TNS and hold at slow in both modes and fails on the SDC read, `check_setup`, the supply grid and `check_placement` but not on placed timing (the clocks are still ideal, and setup and hold are repaired after the tree); `make check-floorplan` and `signoff run --early` on the placed database; and `make check-crossing` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow stages, each rebuilt when the content of its inputs changes |
 | `make signoff` | a clean build to GDS in `build/route` (14 threads) and the base's hand-off views, then side by side: `signoff run` over every check and the own checks on the base (8 threads, output in `build/signoff.log`), and revision B on it (`make respin`), the hand-off views, the layer XOR, `signoff run signoff/sense_respin.toml` and the own checks on revision B (6 threads); `RECORD=1` writes both revisions' rows of `runs/signoff.csv` |
 | `make respin` | revision B: the patched RTL in a copy, its synthesis, and the metal-only ECO on the base's final database |
 | `make views` | copies the LEF and Liberty views of both revisions from `make handoff` into `views/`, which sign-off's rebuilt check compares with a fresh build |
 | `make handoff`, `make check-xor` | GDS, LEF, Liberty per corner and mode, netlists, SPEF and SDC of both revisions in `build/.../handoff`, and the layer XOR of base against respin (`BAD=1` moves one cell and must fail) |
 | `make picture` | `doc/layout.png` from the final GDS |
+| `make check-crossing` | the configuration request crossing of `sense_regs` and `sense_ring` with either synchronizer a ring cycle late and a second core reset swept over the cycles after the capture (`runs/crossing.rst`; `BAD=1` runs a ring side that acts on the request's edge and must fail) |
 | `make own-checks` | the scan shift simulation, the four-state reset check and the layout figures |
 | `make check-handoff-sdc` | reads each stand-alone hand-off SDC in a fresh OpenSTA session and compares its port slacks with sign-off's (`BAD=1` reads one that sources a missing file and must fail) |
 | `make check-margin`, `make test-near-limit` | the ten worst capacitance and slew ratios at slow, failing above 90% (`BAD=1` shrinks a driver and must fail); the 90% list of `flow/electrical.tcl` against OpenSTA's violators |
