@@ -225,9 +225,14 @@ core's; in ``func`` the ring tree is the short one above.
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released through a
-synchronizer in their own domain. In ``test_mode`` each synchronizer passes
-its pin straight through.
+Both resets are active low. ``ring_rst_n`` is asserted asynchronously and
+released through a synchronizer on ``ring_clk``. ``rst_n`` passes a
+synchronizer on ``clk`` in both directions, so a stream beat can still pass
+each way at the first two rising ``clk`` edges after ``rst_n`` falls,
+``s_axis_tready`` and ``m_axis_tvalid`` are low from then on, and at power-up
+the neighbours must neither offer nor take beats until ``clk`` has made two
+rising edges with ``rst_n`` low. In ``test_mode`` each synchronizer passes its
+pin straight through.
 
 .. list-table::
    :header-rows: 1

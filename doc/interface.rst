@@ -199,10 +199,10 @@ of a column are those that the core held when the first beat of its frame
 was accepted (see Configuration). Every column of a frame uses the same set.
 
 ``s_axis_tready`` is low while the core is in reset, until the core holds a
-configuration after a reset, and while both column buffers are in use. It can
-also fall for single cycles in which the gather reads the banks. A beat may be
-offered in any cycle, and the source may hold ``s_axis_tvalid`` and the beat
-for any time.
+configuration after a reset, and once both column buffers are in use and four
+further beats are queued. It can also fall for single cycles in which the
+gather reads the banks. A beat may be offered in any cycle, and the source may
+hold ``s_axis_tvalid`` and the beat for any time.
 
 Malformed input
 ~~~~~~~~~~~~~~~
@@ -210,7 +210,11 @@ Malformed input
 The loader counts the beats of a column against the length set by the
 column's acceleration. A column that breaks one of the rules below is
 dropped: none of its pixels is sent, and the sticky status bit
-``LENGTH_ERROR`` is set.
+``LENGTH_ERROR`` is set. A ``STATUS`` read that is accepted 10 ``ring_clk``
+cycles plus 13 ``clk`` cycles or more after the clock edge that took the
+offending beat returns the bit set, unless a clear or a reset has removed it
+since. While both column buffers are in use, that time counts from the
+release of one of them.
 
 .. list-table::
    :header-rows: 1
@@ -250,8 +254,13 @@ negative yields the pixel 0, and in revision B it also sets ``PIVOT_FAULT``.
 
 The sustained rate is one group of four pixels every 80 core cycles when the
 image store grants at once and the source keeps the input buffers full. A
-column is sent in a burst of 256 beats, once all its groups are solved, while
-the next column is being solved.
+column is sent once all its groups are solved, while the next column is being
+solved. ``m_axis_tvalid`` can fall inside a column. It is low for four cycles
+each time a group of the next column is written into the reorder memory,
+because those writes take the place of reads, and for up to three cycles soon
+after ``m_axis_tready`` has been low, while the reads restart behind the two
+beats that were held. The two gaps can join. At the sustained rate with
+``m_axis_tready`` high, a column thus has three gaps and takes 268 cycles.
 
 Register ring
 -------------
@@ -276,9 +285,10 @@ passes every other slot unchanged. This node's range is 0x4000 to 0x43FF.
      - forwards the slot unchanged, and the master retries
 
 While ``ring_rst_n`` is low, and in the first three ``ring_clk`` cycles after
-it rises (the synchronizer's two and the node's own one), ``ring_out_valid``
-is low, so a slot that reaches the node then is lost and the master must
-retry it on its time-out. A slot that arrives in the fourth cycle or later is
+it rises, counting the cycle in which it rises as the first (the
+synchronizer's two and the node's own one), ``ring_out_valid`` is low, so a
+slot that reaches the node then is lost and the master must retry it on its
+time-out. A slot that arrives in the fourth cycle or later is
 handled normally. A read of an address in the node's range that names no
 register is answered with zero, and a write to it is acknowledged and
 ignored.
@@ -327,12 +337,14 @@ writes. Every register below resets with ``ring_rst_n``.
      - ``[0]`` ``LENGTH_ERROR`` (sticky), ``[1]`` ``PIVOT_FAULT`` (sticky in
        revision B, reserved and read as 0 in revision A), ``[4]``
        ``CONFIGURED`` (the core holds a
-       configuration), ``[5]`` ``BUSY`` (a column is in flight)
+       configuration), ``[5]`` ``BUSY`` (a column is being loaded, solved or
+       sent, or beats are passing through the loader, discarded ones
+       included)
      - 0
    * - 0x4005
      - ``ID``
      - R
-     - 0x53454E53
+     - 0x53454E53. A write is acknowledged and ignored.
      - 0x53454E53
    * - 0x4100 to 0x42FF
      - ``WHITEN``
@@ -357,8 +369,12 @@ column of that frame uses it. A frame that started before the set arrived
 keeps its own set to its end.
 
 The committed set is also sent after ``ring_rst_n`` rises (carrying the reset
-values) and whenever the core asks for it after ``rst_n`` rises. Until the
-first set arrives after a core reset, ``s_axis_tready`` stays low.
+values) and whenever the core asks for it, which it does from the start of a
+core reset until it has taken a set. The ring side starts that transfer as
+soon as it sees the request, which can be while the core is still in reset.
+``COMMIT[0]`` then reads 1, and writes to ``COMMIT`` and ``STATUS`` are not
+accepted, until the core has left reset and taken the set. Until the first
+set arrives after a core reset, ``s_axis_tready`` stays low.
 
 A write to ``STATUS`` sends its mask of ones to the core by the same
 transfer, and the core clears those sticky bits. Every write to ``STATUS``
@@ -367,18 +383,24 @@ is ignored. A write to ``COMMIT`` or
 ``STATUS`` is not accepted while a configuration transfer is in flight.
 Writes to ``CONFIG``, ``WEIGHT01`` and ``WEIGHT23`` are always accepted.
 
+A configuration transfer ends, and ``COMMIT[0]`` reads 0 again, at most
+5 ``ring_clk`` cycles plus 6 ``clk`` cycles after it starts, or after the
+core leaves reset if that is later.
+
 Whitening writes
 ~~~~~~~~~~~~~~~~
 
 A write to ``WHITEN`` goes to the core by a transfer of its own, which never
 waits for a configuration transfer, nor one for it. A second write to
 ``WHITEN`` is not accepted until the first has been written to the
-whitening memory. The core holds a whitening write back while its coil
-configuration is in use, that is, selected by the frame in progress or by a
-column that is being loaded, waits in a buffer, or is being solved. To change
-the factor of the configuration in use, write the factor to another
-configuration, commit a ``CONFIG`` that selects it, and reuse the first one
-after the frame has changed.
+whitening memory and its transfer has ended (``COMMIT[1]`` low). A write to a configuration out of use ends, and
+``COMMIT[1]`` reads 0 again, at most 5 ``ring_clk`` cycles plus 20 ``clk``
+cycles after it, while the core is out of reset. The core holds a whitening
+write back while its coil configuration is in use, that is, selected by the
+frame in progress or by a column that is being loaded, waits in a buffer, or
+is being solved. To change the factor of the configuration in use, write the
+factor to another configuration, commit a ``CONFIG`` that selects it, and
+reuse the first one after the frame has changed.
 
 Status
 ~~~~~~
@@ -387,7 +409,9 @@ The core sends its status word to the ring side continuously. A read of
 ``STATUS`` returns the last word that arrived, but is not accepted until a
 word has arrived that the core captured after it had applied the last
 configuration transfer. A read that follows a clear therefore never returns
-a sticky bit that the clear removed, unless the event recurred.
+a sticky bit that the clear removed, unless the event recurred, within the
+clock range and the core reset length that :doc:`plan` gives under Clocks,
+resets and modes.
 
 Pivot fault
 ~~~~~~~~~~~
@@ -455,7 +479,8 @@ Concurrent requests
    * - ring write to ``COMMIT`` or ``STATUS`` while a configuration transfer
        is in flight
      - not accepted, the master retries
-   * - ring write to ``WHITEN`` while a whitening write is in flight
+   * - ring write to ``WHITEN`` entries 0 to 35 while a whitening write is in
+       flight
      - not accepted, the master retries
    * - ``COMMIT`` write while a frame is in progress
      - the set applies from the next frame start
@@ -486,13 +511,22 @@ survive either reset.
    * - ``rst_n`` alone
      - 4 ``clk`` cycles, with ``clk`` running
      - Clears the loader, gather, lanes, solver and output, and the core's
-       status. Columns in flight are lost, a partly sent output column ends
-       without ``m_axis_tlast``, and no beat is accepted or sent while the
-       core is in reset. SRAM enables fall at the first clock edge of the
-       reset, so a whitening write in progress either completes or is not
-       started. After release the core asks the ring side for the committed
-       set, keeps ``s_axis_tready`` low until it arrives, then discards
-       input beats until one with ``s_axis_tuser``.
+       status. The core enters reset after the second rising ``clk`` edge at
+       which ``rst_n`` is low, so a beat can still pass each way at the first
+       two rising edges after ``rst_n`` falls. Such a beat belongs to the
+       columns in flight, which are lost, and ``s_axis_tready`` and
+       ``m_axis_tvalid`` are low from then on. A partly sent output column
+       ends without ``m_axis_tlast``, and no beat is accepted or sent while
+       the core is in reset. At power-up the ports follow the power-up state
+       of the flops until ``clk`` has made two rising edges with ``rst_n``
+       low, so the neighbours must neither offer nor take beats before
+       then. SRAM enables fall at the first clock edge of the reset, so a
+       whitening write in progress either completes or is not started.
+       After release the core asks the ring side for the committed set,
+       keeps ``s_axis_tready`` low until it arrives, then discards input
+       beats until one with ``s_axis_tuser``. A core reset shorter than
+       two ``ring_clk`` cycles during a configuration transfer can let a
+       later ``STATUS`` read return a word from before the reset.
    * - ``ring_rst_n`` alone
      - 4 ``ring_clk`` cycles, with ``ring_clk`` running
      - Returns the ring registers to their reset values and drops slots
@@ -500,7 +534,10 @@ survive either reset.
        completes with the data that was held or is not seen by the core.
        After release the reset values are sent to the core as the committed
        set, and they apply from the next frame start. Status reads are not
-       accepted until a status word arrives that follows that transfer.
+       accepted until a status word arrives whose transfer count equals the
+       ring side's. A word that the core loaded before it took that
+       transfer matches when the core's count was already 1, so such a read
+       can return status from before the ring reset.
    * - both
      - the longer of the two
      - both of the above, and the first set that the core receives carries

@@ -361,13 +361,17 @@ block at R = 2):
      - 1.64
      - 47.2 %
 
-The accuracy of an unfolded pixel is therefore stated as follows. For systems
-with a condition number below 30, as found at R = 2 with eight coils and for
-most groups at R = 4, the error is at most 1.35 LSB of Q4.12 and 99.8 % of the
-pixels are within 1 LSB of the double-precision solution. Above that the
-error grows roughly as 1/λ_min, to 8.6 LSB at a condition number of 300. It
-stays below 0.35 of the pixel's noise standard deviation in every pixel of
-the run. Note that this comparison depends on the assumed input noise of
+The error is taken for each part, real and imaginary, of a pixel, and a
+pixel is within 1 LSB when both parts are. The figures are the largest errors
+seen in the runs, not a bound, and none is derived. For systems with a
+condition number below 30, as found at R = 2 with eight coils and for about
+a tenth of the pixels at R = 4, the largest error of the seed 1 run was 1.35 LSB of Q4.12,
+and 99.8 % of those pixels were within 1 LSB of the double-precision
+solution. The same run with ``--seed 2`` and ``--seed 4`` gave 1.450 and
+1.455 LSB in that band at R = 4 (1.235 and 1.141 LSB at R = 2). Above that the
+error grows roughly as 1/λ_min, to 8.6 LSB at a condition number of 300 in
+the seed 1 run. It stays below 0.35 of the pixel's noise standard deviation
+in every pixel of that run (0.65 with seed 2). Note that this comparison depends on the assumed input noise of
 0.001.
 
 The reciprocal square root was checked on every positive Q6.18 pivot (1 to

@@ -165,12 +165,14 @@ Accuracy
 ~~~~~~~~
 
 The model in model/ computes the same steps bit for bit and a double-precision
-solution beside them. For a group whose system has a condition number below
-30 an unfolded pixel is within 1.35 LSB of Q4.12 of the double-precision
-solution, and 99.8 % of such pixels are within 1 LSB. Above that the error
-grows roughly as the inverse of the smallest eigenvalue of G, to about 8.6
-LSB at a condition number of 300. :doc:`model` gives the run, the input set
-and the derivation of each format.
+solution beside them. The error is taken for each part, real and imaginary,
+of an unfolded pixel in LSB of Q4.12. No bound is derived. In the accuracy
+run at R = 4 (1,000 columns, seed 1) the largest error seen for a condition
+number from 10 to 30 was 1.35 LSB, with 99.8 % of those pixels within 1 LSB,
+and seeds 2 and 4 gave 1.45 and 1.46 LSB. Above that the error grows roughly
+as the inverse of the smallest eigenvalue of G, to about 8.6 LSB at a
+condition number of 300 in the seed 1 run. :doc:`model` gives the runs, the
+input set and the derivation of each format.
 
 Group schedule
 --------------
@@ -319,14 +321,21 @@ Units
      - ring node and registers on ``ring_clk``, core-side configuration,
        whitening and status crossings
    * - wrappers
-     - ``sense_sram_512x32``, ``sense_sram_256x64``, ``sense_clock_gate``,
-       ``sense_clock_mux``, ``sense_sync``, ``sense_reset_sync``
-     - every macro, clock gate, clock mux and synchronizer
+     - ``sense_sram_512x32``, ``sense_sram_256x64``, ``sense_clock_mux``,
+       ``sense_sync``, ``sense_reset_sync``
+     - every macro, clock mux and synchronizer
 
 The top module ``sense`` instantiates the units and the memory wrappers
 (``u_sens_bank_0`` to ``u_sens_bank_7``, ``u_alias_bank_0`` to
 ``u_alias_bank_3``, ``u_whiten_mem``, ``u_reorder_mem``). Its parameter
 ``LANES`` is 2.
+
+Synthesis makes the clock gates. Yosys (``clockgate``) gives every group of
+at least four flops that share a clock and an enable, in either clock domain,
+an ``sg13g2_slgcp_1`` cell, and the synthesis script ties its test enable
+``SCE`` to ``scan_en``. The gated clock follows its clock while the OR of the
+enable and the test enable, held by a latch that is open while the clock is
+low, is high. The wrapper ``sense_clock_gate`` is not instantiated.
 
 Memories
 --------
@@ -456,7 +465,12 @@ Clocks, resets and modes
 
 The three clocks are asynchronous. A clock mux at the root of the core tree
 and one at the root of the ring tree select ``scan_clk`` when ``test_mode``
-is high. The crossings assume that ``ring_clk`` is not faster than ``clk``.
+is high. The crossings hold for a ``ring_clk`` period of at least four
+``clk`` periods and below 32/3 of them, that is 11.25 MHz to 30 MHz with
+``clk`` at 120 MHz, and for core resets of at least two ``ring_clk`` cycles
+(see Crossings). ``test_mode`` runs both domains on ``scan_clk`` at a ratio of one,
+which is outside this range, so in that mode a ``STATUS`` read soon after a
+core reset can return a word from before it.
 
 The core reset is synchronized on both edges. The synchronizer's output
 drives the asynchronous reset pins of the core's flops, and those that drive
@@ -529,6 +543,29 @@ Every configuration transfer increments the ring side's transfer count. The
 core copies the count from each transfer, and each status snapshot carries
 it back. A status read is answered only when the mirror's count equals the
 ring side's, so it never returns a word captured before the last clear.
+
+The count has two bits, so this holds only while fewer than four transfers
+can start in the time that the mirror holds an old word, which is longest
+after a core reset. The mirror then keeps its last word until the first new
+snapshot arrives, 32 ``clk`` cycles (the snapshot sender's hold-off) plus at
+most three ``ring_clk`` cycles after the core leaves reset. That word can
+already lack two transfers, one that the core took before the reset and one
+that the reset held up. The third starts more than 5 ``clk`` cycles plus
+4 ``ring_clk`` cycles after the release, and with a ``ring_clk`` period above
+three ``clk`` periods each transfer takes 6 ``ring_clk`` cycles from its start
+to the next, so the fourth starts after the new snapshot when 7 ``ring_clk``
+periods are at least 27 ``clk`` periods. The hold-off must in turn outlast the
+three ``ring_clk`` cycles in which the ring side can still take a snapshot
+that the core requested before the reset. These two conditions give the range
+under Clocks, resets and modes.
+
+Both assume that ``rst_n`` stays low for at least two ``ring_clk`` cycles. A
+shorter core reset can end while the ring side still holds the request of a
+transfer that the core acknowledged just before the reset. The core then
+takes that transfer a second time, and the ring side takes the second
+acknowledge for the next transfer that it starts. While writes keep arriving,
+each transfer then lasts two ``ring_clk`` cycles, and the count can come round
+within the hold-off at any clock ratio.
 
 Floorplan
 ---------

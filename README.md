@@ -119,7 +119,7 @@ base repeated the third closing run (commit 8310858) figure for figure.
 | mutants | 85% of 30 and 70% of 20 | pass, with five survivors (Open items) | sign-off, release run |
 | coverage | 90% lines and branches | pass | sign-off, release run |
 | revision B | spare cells only, under 30 gates a change, no cell added, moved or removed, layers through Cont unchanged | 16 and 3 gates; goals `cells_added`, `cells_moved`, `cells_removed` 0; XOR through Cont empty | sign-off of `sense_respin` and `make check-xor`, release run |
-| pixel accuracy | stated in the plan | within 1.35 LSB of Q4.12 for condition numbers below 30 | `python3 model/accuracy.py --columns 1000 --sweep` |
+| pixel accuracy | stated in the plan | largest error of a part (real or imaginary) seen for condition numbers from 10 to 30 at R = 4: 1.35 LSB of Q4.12 with seed 1, 1.450 with seed 2 and 1.455 with seed 4; a measured figure, not a derived bound | `python3 model/accuracy.py --columns 1000 --seed N` |
 
 ## Open items
 
