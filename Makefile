@@ -63,7 +63,10 @@ $(eval $(call content_hash,place,$(STAMPS)/floorplan,$(PLACE_INPUTS),$(FLOW_ARGS
 $(eval $(call content_hash,report,$(STAMPS)/place,$(REPORT_INPUTS),))
 $(eval $(call content_hash,cts,$(STAMPS)/place,$(CTS_INPUTS),$(FLOW_ARGS)))
 $(eval $(call content_hash,route,$(STAMPS)/cts,$(ROUTE_INPUTS),$(FLOW_ARGS)))
-$(eval $(call content_hash,eco,$(STAMPS)/route,$(ECO_INPUTS),$(FLOW_ARGS)))
+# A round of the routed ECO runs only where the last one left a miss (it stops after reading the
+# last extraction otherwise). The third is for a driver that one size up left over its limit.
+ECO_ROUNDS = 3
+$(eval $(call content_hash,eco,$(STAMPS)/route,$(ECO_INPUTS),$(FLOW_ARGS) rounds=$(ECO_ROUNDS)))
 $(eval $(call content_hash,final,$(STAMPS)/eco,$(FINAL_INPUTS),$(FLOW_ARGS)))
 
 synth: $(STAMPS)/synth
@@ -114,9 +117,6 @@ $(STAMPS)/route: $(STAMPS)/route.hash
 # database at the end of that round.
 # A round that fails is reported in eco_failed.txt and the build goes on from the last database
 # written, so that sign-off still judges the routed design; the record names such a run.
-# A round runs only where the last one left a miss (it stops after reading the last extraction
-# otherwise). The third is for a driver that one size up left over its limit.
-ECO_ROUNDS = 3
 ECO_PARASITICS = $(WORK)/eco_parasitics
 SIGNOFF_EXTRACT = signoff run signoff/$(TOP).toml --only parasitics -j $(NUM_CORES) -D build=$(WORK)
 $(STAMPS)/eco: $(STAMPS)/eco.hash
