@@ -296,10 +296,20 @@ proc drives_buffer {net} {
   return 0
 }
 
-proc free_slot {root point} {
+# A clock leaf must already clock a register of the design: a leaf of spare flops alone would join
+# the frozen clock tree with the respin (clkbuf_leaf_254_core_clk_regs on the base of 7efb561).
+proc clocks_design {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![string match spare_* [[$iterm getInst] getName]]} { return 1 }
+  }
+  return 0
+}
+
+proc free_slot {root point {clock 0}} {
   set best {}
   foreach net [tree_nets $root] {
     if {[load_count $net] >= $::max_fanout || [drives_buffer $net]} continue
+    if {$clock && ![clocks_design $net]} continue
     set source [driver $net]
     if {$source eq "NULL"} continue
     set d [distance $point [location $source]]
@@ -312,7 +322,7 @@ proc free_slot {root point} {
 # the leaves of the ungated core tree; post_cts.tcl leaves a free slot on the one nearest each cluster
 set core_clock [[[$block findInst u_core_clock_mux.u_cell] findITerm X] getNet]
 if {[tree_root [pin_net $hold CLK]] ne $core_clock} { utl::error FLW 1006 "[$hold getName] is not on the ungated core tree" }
-set leaf [free_slot $core_clock $flop_point]
+set leaf [free_slot $core_clock $flop_point 1]
 connect $flop CLK $leaf
 connect $flop RESET_B [free_slot [tree_root [pin_net $hold RESET_B]] $flop_point]
 connect $flop SCE [free_slot [tree_root [pin_net $hold SCE]] $flop_point]
