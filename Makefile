@@ -101,13 +101,15 @@ $(STAMPS)/place: $(STAMPS)/place.hash
 	$(ORFS) do-place
 	touch $@
 
+# A stage that removes the results of later stages removes their stamps as well, since a later
+# stage whose inputs come out the same again would otherwise keep its stamp without its results.
 $(STAMPS)/cts: $(STAMPS)/cts.hash
-	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_* $(STAMPS)/route $(STAMPS)/eco $(STAMPS)/final
 	$(ORFS) do-cts
 	touch $@
 
 $(STAMPS)/route: $(STAMPS)/route.hash
-	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(STAMPS)/eco $(STAMPS)/final
 	$(ORFS) do-route
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_route_pre_eco.odb
 	touch $@
@@ -120,7 +122,7 @@ $(STAMPS)/route: $(STAMPS)/route.hash
 ECO_PARASITICS = $(WORK)/eco_parasitics
 SIGNOFF_EXTRACT = signoff run signoff/$(TOP).toml --only parasitics -j $(NUM_CORES) -D build=$(WORK)
 $(STAMPS)/eco: $(STAMPS)/eco.hash
-	rm -rf $(RESULTS)/6_* $(RESULTS)/5_route.odb $(ECO_PARASITICS) $(WORK)/eco_failed.txt
+	rm -rf $(RESULTS)/6_* $(RESULTS)/5_route.odb $(ECO_PARASITICS) $(WORK)/eco_failed.txt $(STAMPS)/final
 	$(SIGNOFF_EXTRACT) -D stage=5_4_route_pre_eco --out $(ECO_PARASITICS)/round_0
 	for round in $$(seq $(ECO_ROUNDS)); do \
 	  SENSE_ECO_ROUND=$$round SENSE_EXTRACT="$(SIGNOFF_EXTRACT)" SENSE_PARASITICS=$(ECO_PARASITICS) \
