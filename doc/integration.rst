@@ -59,14 +59,16 @@ corner along the edge.
    * - west
      - ``s_axis_*`` (68 pins)
      - Metal3
-     - y = 507.78 to 777.42
+     - y = 491.82 to 784.14
    * - east
      - ``m_axis_*`` (36 pins)
      - Metal3
-     - y = 212.94 to 301.98
+     - y = 212.94 to 253.26
 
 Within each edge the pin placer orders the pins by the cells that they
-drive or that drive them, not by name or bit. The LEF gives every pin's
+drive or that drive them, not by name or bit, so the order and the west and
+east spans changed with the netlist after release 1.0 (the spans above are
+the pin centres in the LEF of the closing run of 27 December). The LEF gives every pin's
 position, and the chip's routes must be taken from it. The respin changes
 no pin.
 
@@ -99,15 +101,15 @@ crossings as ideal sources (``signoff/sense_feeds.toml``, written by
 points again and the IR check must be run again.
 
 The block's drop therefore counts only from the crossings into the block.
-In the release run (``make signoff`` at commit 374ec16, release 1.0) it was 0.107% of the supply on
-``VSS`` (1.29 mV) and 0.079% on ``VDD`` at 79.9 mW on the sustained
-workload, against the specification's 3% for each rail. The drop of the
-chip's grid up to the crossings adds to it, so if the chip holds the same 3%
-at the cells, its share up to the crossings is 3% less the block's own drop.
-At 79.9 mW each rail carries about 67 mA at the
-typical 1.2 V, or 1.2 mA a strap. Along a TopMetal1 strap (8.8 mohm/um) feeds
-100 um apart add under 0.1 mV, so a chip grid at any pitch up to about
-200 um leaves the block's drop unchanged.
+In the closing run of 27 December (base built at commit 7efb561) it was
+0.103% of the supply on ``VSS`` (1.23 mV) and 0.063% on ``VDD`` at 79.7 mW
+on the sustained workload, against the specification's 3% for each rail.
+The drop of the chip's grid up to the crossings adds to it, so if the chip
+holds the same 3% at the cells, its share up to the crossings is 3% less the
+block's own drop. At 79.7 mW each rail carries about 66 mA at the typical
+1.2 V, or 1.2 mA a strap. Along a TopMetal1 strap (8.8 mohm/um) feeds 100 um
+apart add under 0.1 mV, so a chip grid at any pitch up to about 200 um
+leaves the block's drop unchanged.
 
 Clocks
 ------
@@ -140,9 +142,8 @@ Insertion is the clock arrival at the block's registers, SRAMs left out,
 with extracted parasitics and no source latency. The Liberty views carry it
 in every arc, and the chip's tree must drive each clock pin early by the
 mean below to balance the block against its own registers. The figures were
-measured by ``make handoff`` in the release run (``make signoff`` at
-commit 374ec16, ``handoff/base/*.log``); revision B,
-with one register more on ``clk``, read the same to 1 ps.
+measured by ``make handoff`` on the base in the closing run of 27 December
+(commit 7efb561, ``handoff/base/*.log``).
 
 .. list-table::
    :header-rows: 1
@@ -158,65 +159,65 @@ with one register more on ``clk``, read the same to 1 ps.
      - ``func``
      - 6,163
      - slow
-     - 2.152
-     - 2.399
-     - 2.625
+     - 2.095
+     - 2.333
+     - 2.766
    * - ``clk``
      - ``func``
      - 6,163
      - typ
-     - 1.405
-     - 1.548
-     - 1.710
+     - 1.363
+     - 1.510
+     - 1.814
    * - ``clk``
      - ``func``
      - 6,163
      - fast
-     - 0.976
-     - 1.067
-     - 1.202
+     - 0.942
+     - 1.045
+     - 1.264
    * - ``ring_clk``
      - ``func``
-     - 326
+     - 325
      - slow
-     - 1.100
-     - 1.181
-     - 1.263
+     - 1.125
+     - 1.205
+     - 1.273
    * - ``ring_clk``
      - ``func``
-     - 326
+     - 325
      - typ
-     - 0.703
-     - 0.758
-     - 0.821
+     - 0.719
+     - 0.777
+     - 0.831
    * - ``ring_clk``
      - ``func``
-     - 326
+     - 325
      - fast
-     - 0.471
-     - 0.515
-     - 0.561
+     - 0.481
+     - 0.532
+     - 0.572
    * - ``scan_clk``
      - ``shift``
-     - 6,489
+     - 6,488
      - slow
-     - 2.857
-     - 3.123
-     - 3.583
+     - 3.040
+     - 3.298
+     - 3.738
    * - ``scan_clk``
      - ``shift``
-     - 6,489
+     - 6,488
      - typ
-     - 1.808
-     - 1.961
-     - 2.228
+     - 1.902
+     - 2.060
+     - 2.353
    * - ``scan_clk``
      - ``shift``
-     - 6,489
+     - 6,488
      - fast
-     - 1.211
-     - 1.309
-     - 1.476
+     - 1.256
+     - 1.366
+     - 1.578
 
 The ring tree is delayed in ``shift`` only (a buffer chain on the ring
 mux's ``scan_clk`` input), so that there its registers are clocked with the
@@ -371,9 +372,8 @@ properties and the metal stack from its stream map, XORs the two GDS files
 on every layer, and prints the shapes of the difference for each. It fails
 on any difference outside the metal stack. With ``make check-xor BAD=1`` it
 compares against a copy of the respin with one logic cell moved by a site,
-and fails. On revision B of the release run (commit 374ec16,
-``handoff/xor.txt``) it passed, with differences only on the
-layers below (``runs/respin.rst``).
+and fails. On revision B of the closing run it passed, with differences
+only on the layers below (``handoff/xor.txt``, ``runs/closure.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -448,9 +448,9 @@ with the derates set aside, so the chip's analysis must apply its own. They
 are written without the SDC's input driver, and every arc starts from an
 ideal edge at the pin. ``make views`` copies the LEF and the timing views
 into ``views/`` for committing, where sign-off would compare them with the
-ones just built (``[[rebuilt]]``). The committed views come from the third
-closing run's base and revision B built on it, and the release run's
-``rebuilt`` check compared them with its own build (``views/README.rst``).
+ones just built (``[[rebuilt]]``). The committed views come from the base
+and revision B of the closing run of 27 December, whose sign-off compared
+them with the same build (``views/README.rst``).
 
 Hand-off constraints
 --------------------
@@ -484,18 +484,11 @@ with brackets and ``$`` unescaped is not known.
 Open items
 ----------
 
-- Release 1.1 changes the clock trees, so every insertion figure above and
-  the power that the supply section uses will change with its release run.
-  In trial A of the 1.1 flow (``runs/release_1_1.rst``), from release 1.0's
-  placement, the ``clk`` registers arrived at 2.539 to 2.852 ns at slow
-  (mean 2.634 ns against 1.0's 2.692 ns, sign-off's extraction), and the
-  sustained workload drew 67.6 mW against 79.9 mW, which lowers the block's
-  share of the drop. The IR drop of the 1.1 layout has not been run.
-
-- Both revisions passed sign-off in the release run, ``make signoff`` at
-  commit 374ec16 (release 1.0). What stays open there is listed in the
-  README (Open items); none of it fails a check of sign-off.
-- The pin order is set by the pin placer in each build and is fixed by the
-  closing build.
-- The SPEF corners scale the nominal extraction, as sign-off does; the kit
-  has no corner rules of its own.
+- The current layout has no release run yet. Release 1.0 (commit 374ec16)
+  is the last release; its insertion, drop and pins are those of its own
+  views, and its ring node has the configuration request fault that the
+  current RTL mends.
+- A core reset shorter than two ``ring_clk`` cycles during a configuration
+  transfer, and a ring reset while the core's transfer count is 1, can
+  each let a ``STATUS`` read return status from before the reset
+  (``doc/interface.rst``, reset table). Neither is mended in this layout.

@@ -1,6 +1,12 @@
 Release 1.1 closure
 ===================
 
+The flow of these trials is that of commits 49eaa6b to 0e95cff. It was not
+run to sign-off, and the flow from commit a3bc360 on builds with release
+1.0's clock tree and ECO again (``runs/closure.rst``, Layout after the
+configuration request fix), so the trials below are repeated only by a
+checkout of 0e95cff.
+
 Release 1.1 keeps the RTL, the testbench and the vectors of release 1.0
 (commit 374ec16) and changes the flow from the clock tree on: the tree's
 cells and wires, its balance on sign-off's extraction, the electrical margin

@@ -414,3 +414,12 @@ or, for the ECO, the flow's STA on sign-off's extraction.
      - 0 router violations
      - 60,044 at global route
      -
+   * - closing run after the configuration request fix, a clean clone from a3bc360 to aef2315 (14 threads, ``runs/closure.rst``)
+     - 6_final; base SIGNOFF PASS, revision B not signed off
+     - +0.026 (ECO, sign-off's extraction, slow)
+     - 0
+     - +0.035 (ECO, fast)
+     - 0
+     - 0 router violations; DRC passes
+     - 63,133 after the tree
+     - 1,029,770 final (sign-off)

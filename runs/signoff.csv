@@ -1,18 +1,18 @@
 name,figure,value
 sense,bench_group_cycles,80
-sense,cell_area_um2,1.02033e+06
+sense,cell_area_um2,1.02977e+06
 sense,core_area_um2,3.97468e+06
 sense,die_area_um2,4.06612e+06
 sense,excepted_endpoints,266
 sense,exceptions,10
-sense,hold_slack_ns,0.033882
+sense,hold_slack_ns,0.034915
 sense,max_delays_ns,8.333
 sense,period_ns,8.333
-sense,power_mw,79.892
-sense,setup_slack_ns,0.238241
-sense,synth_cells,47243
-sense,timed_endpoints,28800
-sense,wire_length_um,3.85438e+06
+sense,power_mw,79.7264
+sense,setup_slack_ns,0.026447
+sense,synth_cells,49510
+sense,timed_endpoints,28794
+sense,wire_length_um,4.05317e+06
 sense_respin,bench_group_cycles,80
 sense_respin,cell_area_um2,1.02033e+06
 sense_respin,core_area_um2,3.97468e+06

@@ -13,133 +13,140 @@ OpenROAD-flow-scripts at 120 MHz.
 
 ![routed layout](doc/layout.png)
 
-The picture is the final GDS of the third closing run at commit 8310858 (`make picture`); the
-release run's GDS of the base has the same shapes on every layer. It shows the
-sensitivity banks along the north and south edges, the whitening and reorder
-macros at their east ends, and the four aliased banks in one column in the
-west, each pin edge facing one of its two channels.
+The picture is the final GDS of the base in the closing run of 27 December
+(commit 7efb561, `make picture`; `runs/closure.rst`, Layout after the
+configuration request fix). It shows the sensitivity banks along the north
+and south edges, the whitening and reorder macros at their east ends, and
+the four aliased banks in one column in the west, each pin edge facing one
+of its two channels.
 
 ![placement by unit](doc/placement.png)
 
 ![clk tree](doc/clock_tree.png)
 
-Both pictures come from the final database of the rebuild of release 1.0
-(`make pictures`, arrivals on sign-off's slow extraction), whose figures
-equal the release run's. The placement shows the solver in the south half
-between the aliased banks and the reorder memory, the two MAC lanes north
-of it under the whitening memory, the loader west of the aliased column,
-and the 168 spare clusters spread over the core. The tree picture gives each
-tree cell's clock arrival at slow, from 0.67 ns at the mux to 2.918 ns at the
-latest register, with the 1,084 trims of release 1.0 and the SRAM taps.
+Both pictures come from the final database of the same run (`make
+pictures`, arrivals on sign-off's slow extraction). The placement shows the
+solver in the south half east of the aliased banks, the two MAC lanes north
+of it reaching the whitening memory, the loader in the channel between
+aliased banks 1 and 3, and the 165 spare clusters spread over the core. The
+tree picture gives each tree cell's clock arrival at slow, from 0.66 ns at
+the mux to 3.063 ns at the latest register, with the 157 delay buffers of
+the early leaves and the SRAM taps.
 
 ## Release
 
 **Release 1.0 is commit 374ec16.** The release run, `make signoff RECORD=1`
 on a clean clone of that commit with an empty `HOME` and the locked limits
-beside it, built both revisions from the sources and signed both off:
+beside it, built both revisions from the sources and signed both off (base
+30 checks passed, revision B 31, the committed views compared), the own
+checks passed, and `signoff run --release` on that build gave SIGNOFF PASS
+for both (`runs/closure.rst`, Release run; `runs/respin.rst`). Release 1.0
+stays buildable: `git checkout 374ec16` and `make signoff RECORD=1` on a
+clean clone rebuild it.
+
+The RTL has changed since release 1.0. The ring side now starts a
+configuration transfer on the level of the core's request, not on its
+rising edge, so that a request and an acknowledge that change on one core
+edge may pass their synchronizers a ring cycle apart without the set being
+lost after two quick core resets (`make check-crossing`,
+`runs/crossing.rst`). The layout was therefore built again from the RTL
+with release 1.0's flow, and the closing run on 27 December signed off the
+base:
 
 | revision | what it is | sign-off | own checks |
 |---|---|---|---|
-| A, the base | the RTL frozen at db86bde, the flow's build to GDS | **SIGNOFF PASS**, 30 checks passed (the committed views compared by `rebuilt`); frozen, levels, faults and record not applicable | scan shift through all 8 chains, four-state reset check, layout measures: pass |
-| B, the metal-only respin | the base's database with the patch in `eco/` put in by 19 spare cells, no cell added, moved or removed | **SIGNOFF PASS**, 31 checks passed (the frozen table against the base, equivalence with the patched RTL, the committed views, the goals of no cell added, moved or removed); levels, faults and record not applicable | scan shift through all 8 chains (one of them 812 registers long), four-state reset check, layout measures: pass |
+| A, the base | the RTL of a3bc360, the flow's build to GDS | **SIGNOFF PASS**, 30 checks passed, the committed views of 25e6eed compared by `rebuilt`; frozen, levels, faults and record not applicable | hand-off SDC check passes (24 port slacks within 0.4 ps of sign-off's); scan shift, four-state reset check and layout measures not yet run on this build |
+| B, the metal-only respin | the base's database with the patch in `eco/` put in by 21 spare cells, no cell added, moved or removed | open: the respin of aef2315 is not signed off. The respin before it passed 22 checks, among them `equiv` against the patched RTL, and failed `frozen` (its status flop joined a leaf of spare flops alone, which aef2315 mends) | not run on the respin of aef2315 |
 
-The release bars were then applied to that run's build: `signoff run
-signoff/sense.toml --release` and `signoff run signoff/sense_respin.toml
---release` gave **SIGNOFF PASS** for both (31 and 32 checks passed, with
-`record` comparing the figures of `runs/signoff.csv`; nothing is pending).
-The layer XOR of revision B against the base found no difference on any
-layer through Cont (`runs/respin.rst`). The run's record is
-`runs/closure.rst` (Release run) and `runs/respin.rst`; both revisions'
-rows of `runs/signoff.csv` come from it. Release 1.0 stays buildable: `git
-checkout 374ec16` and `make signoff RECORD=1` on a clean clone rebuild it;
-a rebuild from its placement on 26 December repeated its figures (setup
-+0.238 ns, hold +0.034 ns, 79.9 mW; `runs/release_1_1.rst`).
+That build needed four changes to the flow, each committed before the
+stage that uses it ran again in the same clean clone: revision B's ring-side
+gates are found by function rather than by the structure of 1.0's netlist
+(ce6f3d9), the ECO buffers register clock nets whose registers see more
+than 0.130 ns of slew at slow (9092bbc, after sign-off's clock slew failed
+with 17 `u_loader.fifo_entry` clock pins at up to 165 ps at typ), the ECO
+runs up to three rounds (7efb561), and revision B's status flop joins a clock
+leaf that already clocks design registers (aef2315). The third ECO round of
+the signed-off base was run by hand on that clone's second-round database
+with the committed script, which is what a clean build runs in one `make`;
+a later `make final` in the clone ran the three rounds again and wrote a
+byte-identical routed database. The base's views are committed in 25e6eed.
+This layout is not yet a release: revision B's sign-off and the release run,
+a `make signoff RECORD=1` on a clean clone of one commit that repeats these
+figures and then `signoff run --release`, are open.
 
-Release 1.1 is being closed (`runs/release_1_1.rst`). It keeps the RTL, the
-testbench and the vectors of 1.0 and changes the flow from the clock tree
-on: a tree of `sg13g2_buf_16` trunks on Metal4 and Metal5 without dummy
-loads, leaf buffers sized to their loads, trims placed per tree node, the
-`clk` tree balanced again on sign-off's extraction in the routed ECO with
-trims below the leaf buffers and the SRAM taps moved, every driver above 90%
-of a capacitance or slew limit sized up or buffered in the ECO, and a
-stand-alone hand-off SDC per mode and corner. The flow has been run from 1.0's
-placement in trials, not yet as a closing run, so the committed views are
-still 1.0's, and a `make signoff` of this commit fails `rebuilt` until the
-1.1 closing run's views are committed.
-
-| figure | release 1.0 (its rebuild, whose sign-off figures equal the release run's) | release 1.1 trial A (after ECO round 2) |
-|---|---|---|
-| `clk` register arrivals at slow, extracted | 2.445 to 2.918 ns, spread 0.473 ns, mean 2.692 | 2.539 to 2.852 ns, spread 0.313 ns, mean 2.634 |
-| SRAM clock pins ahead of the register mean, extracted | 0.170 to 0.570 ns | 0.306 to 0.421 ns |
-| `ring_clk` registers, `scan_clk` registers in shift | spread 0.163 ns, 0.727 ns | spread 0.312 ns, 0.479 ns |
-| trim buffers | 1,084 | 156 at the tree, 2,392 in the ECO |
-| power, sustained workload | 79.9 mW | 67.8 mW |
-| pins above 90% of a capacitance or slew limit | 15 (worst 99.6%) | 1 slew pin, over its limit: `u_sens_bank_6.u_macro/A_DIN[27]` 0.767 ns against 0.595; none after round 3, which left hold at -0.028 ns at slow |
-| register clock-pin slew at typ (sign-off's `clocks`, limit 150 ps) | 69 ps | 323.6 ps; 608 of 6,489 pins over, behind the ECO's `sg13g2_buf_2` trims |
-| setup, hold at slow and fast | +0.238 ns; +0.067, +0.034 ns | +0.150 ns; +0.026, -0.001 ns |
-
-The trials ran the flow of commit 49eaa6b, with the differences that
-`runs/release_1_1.rst` names for each. Trial A ran the tree of the committed
-flow with the trunk estimate before its fit (0.5 ohm per um). The figures are those of its second ECO round
-(`signoff run --only power,electrical,clocks` on that round's database); its
-third round is in `runs/release_1_1.rst`. It fails sign-off's clock slew and one electrical item,
-and its setup at slow is 0.088 ns below 1.0's, against the aim of none given
-away. The committed ECO gives the trim that drives the registers the leaf
-driver's size and keeps 1.0's setup and hold margins; neither change has run
-yet.
+The clock-tree flow of the release 1.1 trials (`sg13g2_buf_16` trunks on
+Metal4 and Metal5, the `clk` tree balanced again on sign-off's extraction in
+the routed ECO) is not in the current flow. It runs at commit 0e95cff and
+was never taken to sign-off; its trials and their open figures are recorded
+in `runs/release_1_1.rst`.
 
 ## Status
 
-Closed: both revisions are signed off at the release 1.0 commit, with the own
-checks, the layer XOR, and the hand-off views of both revisions (GDS, LEF,
-Liberty for `func` and `shift` at three corners, netlists, SPEF, SDC;
-`doc/integration.rst`). Open: release 1.1, whose flow is committed and
-judged in trials but not yet signed off (the closing run, its views, revision
-B on the new base and the release run remain), and the items below.
-`signoff/pending` is empty.
+Closed: release 1.0 (374ec16), both revisions signed off with the own
+checks, the layer XOR and the hand-off views. The current layout, built from
+the RTL with the configuration request fix, has its base signed off in the
+closing run of 27 December, and the base's views are committed. Open:
+revision B's sign-off on the current base, the release run of the current
+layout, the two status hazards found by simulation, and the items below.
+`signoff/pending` is empty. The figures below come from the closing run,
+whose base was built at commit 7efb561 and whose base views are committed
+in 25e6eed.
 
 ## Targets and measured results
 
-Figures name the run that made them. "The release run" is `make signoff
-RECORD=1` at commit 374ec16 (`runs/closure.rst`, `runs/signoff.csv`); its
-base repeated the third closing run (commit 8310858) figure for figure.
+Figures name the run that made them. "The closing run" is the run of 27
+December recorded in `runs/closure.rst` (Layout after the configuration
+request fix), with the base built at commit 7efb561; the base's rows of
+`runs/signoff.csv` come from it, and revision B's are still release 1.0's. Release 1.0's figures are in the same
+record (Release run).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, func | 8.333 ns at slow with 250 ps setup uncertainty and 5% OCV, hold at slow, typical and fast | setup +0.238 ns at slow, +1.427 typ, +1.878 fast; hold +0.067, +0.050, +0.034 ns; 79.9 mW on the sustained workload | sign-off, release run |
-| scan shift | 40 ns | setup met; hold +0.067 ns slow, +0.050 typ, +0.034 fast | sign-off, release run |
-| clock trees | register arrivals within 0.35 ns at slow, SRAM clock pins 0.3 to 0.5 ns ahead, port skew, clock slew | every clock item passes (port skew 0.097 ns on `clk`, clock slew 69 ps at typ); SRAM pins 0.358 to 0.450 ns ahead at the tree; routed `clk` register arrivals 2.152 to 2.625 ns at slow (0.473 ns, gated registers included), over the 0.35 ns aim | sign-off, tree log and `make handoff`, release run |
-| group rate | at most 80 cycles a group | 80 cycles | sign-off bench, release run |
-| cells | about 33,000 placed | 55,233 placed, 6,936 tie cells shared away; 1,020,326 um2 of cells at the end. The planned size was corrected at trial synthesis (`runs/trial_synthesis.rst`): the netlist holds 47,243 cells with two MAC lanes, because each multiplier maps to about twice the cells that the plan assumed in this kit, which has no full-adder cell. One lane would save about 10,000 cells but halve the throughput (160 cycles a group against the required 80), so it was not taken | flow log and sign-off, release run |
-| outline | about 2:1 at 52% starting utilization | core 2819.04 x 1409.94 um (aspect 1.999), 51.8%; die 2838.24 x 1432.62 um | `make check-layout`, release run |
-| spare cells | about 3% of cell area, every cell within 100 um of a cluster | 168 clusters, 3.20% of the final cell area, farthest cell 83.1 um | `make check-layout`, release run |
-| routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | routing check passes | sign-off, release run |
-| static IR drop | 3% per rail | 0.107% on VSS (1.29 mV), 0.079% on VDD | sign-off, release run |
-| DRC, LVS, antennas | clean | DRC, LVS, antennas and routing pass | sign-off, release run |
-| mutants | 85% of 30 and 70% of 20 | pass, with five survivors (Open items) | sign-off, release run |
-| coverage | 90% lines and branches | pass | sign-off, release run |
-| revision B | spare cells only, under 30 gates a change, no cell added, moved or removed, layers through Cont unchanged | 16 and 3 gates; goals `cells_added`, `cells_moved`, `cells_removed` 0; XOR through Cont empty | sign-off of `sense_respin` and `make check-xor`, release run |
+| core clock, func | 8.333 ns at slow with 250 ps setup uncertainty and 5% OCV, hold at slow, typical and fast | setup +0.026 ns at slow, +1.347 typ, +1.820 fast; hold +0.104, +0.065, +0.035 ns; 79.7 mW on the sustained workload | sign-off, closing run |
+| scan shift | 40 ns | setup met (+17.5 ns at slow); hold +0.104 ns slow, +0.065 typ, +0.035 fast | sign-off, closing run |
+| clock trees | register arrivals within 0.35 ns at slow, SRAM clock pins 0.3 to 0.5 ns ahead, port skew, clock slew | every clock item passes (port skew 0.146 ns on `clk` at slow, clock slew 98.8 ps at typ); SRAM pins 0.356 to 0.434 ns ahead at the tree; routed `clk` register arrivals 2.392 to 3.063 ns at slow (0.671 ns; 1st to 99th percentile 2.420 to 2.868 ns), over the 0.35 ns aim | sign-off, tree log and `scripts/clock_spread.tcl` on sign-off's slow extraction, closing run |
+| group rate | at most 80 cycles a group | 80 cycles | sign-off bench, closing run |
+| cells | about 33,000 placed | 63,133 standard cells after the tree, 6,947 tie cells shared away; 1,029,770 um2 of cells at the end. The planned size was corrected at trial synthesis (`runs/trial_synthesis.rst`): the netlist holds 49,510 cells with two MAC lanes, because each multiplier maps to about twice the cells that the plan assumed in this kit, which has no full-adder cell. One lane would save about 10,000 cells but halve the throughput (160 cycles a group against the required 80), so it was not taken | flow log and sign-off, closing run |
+| outline | about 2:1 at 52% starting utilization | core 2819.04 x 1409.94 um (aspect 1.999); die 2838.24 x 1432.62 um | floorplan, unchanged since release 1.0 |
+| spare cells | about 3% of cell area, every cell within 100 um of a cluster | 165 clusters, 32,033 um2 (3.6% of the placed cell area) | placement log, closing run |
+| routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | routing check passes | sign-off, closing run |
+| static IR drop | 3% per rail | 0.103% on VSS (1.23 mV), 0.063% on VDD | sign-off, closing run |
+| DRC, LVS, antennas | clean | DRC, LVS, antennas and routing pass | sign-off, closing run |
+| mutants | 85% of 30 and 70% of 20 | pass, with five survivors (Open items) | sign-off, closing run |
+| coverage | 90% lines and branches | pass | sign-off, closing run |
+| revision B | spare cells only, under 30 gates a change, no cell added, moved or removed, layers through Cont unchanged | 21 spare cells (16, 2 and 3 a change); the layer XOR of the respin of ce6f3d9 found no layer outside the metal stack changed; the goals of no cell added, moved or removed were not reached by its stopped sign-off, and the respin of aef2315 is not signed off | sign-off of `sense_respin` and `make check-xor`, closing run |
 | pixel accuracy | stated in the plan | largest error of a part (real or imaginary) seen for condition numbers from 10 to 30 at R = 4: 1.35 LSB of Q4.12 with seed 1, 1.450 with seed 2 and 1.455 with seed 4; a measured figure, not a derived bound | `python3 model/accuracy.py --columns 1000 --seed N` |
 
 ## Open items
 
-- Release 1.0's routed `clk` register arrivals spread 0.473 ns at slow
-  against the aim of 0.35 ns (the clock checks of sign-off pass). Release
-  1.1 balances on sign-off's extraction in the ECO; trial A reached 0.351 ns
-  after its first round (`runs/release_1_1.rst`), and the release is not
-  yet run.
-- Trial A's ECO trims (`sg13g2_buf_2` driving whole leaves) gave 608
-  register clock pins over sign-off's 150 ps slew limit at typ (worst
-  323.6 ps). The committed ECO sizes the last trim of each leaf like the leaf
-  driver (`sg13g2_buf_4` or `buf_8`); the fix has not run.
-- Release 1.1 trial A needed 2,392 trims in the ECO on top of 156 at the
-  tree, against the aim of far fewer than 1.0's 1,084. The routed trunks
-  arrive up to 0.2 ns from their estimate on a few nets of the last tree
-  levels, which the router lays at up to 2.7 times their half-perimeter on
-  Metal4 and Metal5; the trunk estimate fitted to that trial's extraction
-  (1.2 ohm per um, trial C) routed at 0.468 ns before the ECO against A's
-  0.595 ns. The trim count of the committed flow is measured by the
-  closing run.
+- The release run of the current layout (a clean `make signoff RECORD=1`
+  that repeats the closing run's figures, then `signoff run --release` for
+  both revisions) has not been run.
+- A core reset shorter than two `ring_clk` cycles that falls in a
+  configuration transfer can let a later `STATUS` read return a word from
+  before the reset. The core takes the transfer again after the reset and
+  acknowledges it twice, and the ring side takes the second acknowledge
+  for its next transfer. A simulation of `sense_regs` and `sense_ring` with
+  random ring traffic and 4-cycle core resets showed such reads at every
+  `ring_clk` period tried from 8.33 to 200 ns, with the RTL of release 1.0
+  as well as the current one. The interface states it. Mending it (for
+  example, the core holding its acknowledge low after a reset until it has
+  seen the ring side's request fall) changes the RTL and needs a layout
+  run.
+- After a ring reset, a status word that the core loaded before it took
+  the reset-values transfer is accepted when the core's transfer count was
+  already 1, so a `STATUS` read can return status from before the ring
+  reset (seen in the same simulation). The interface states it; it is not
+  mended.
+- Routed `clk` register arrivals spread 0.671 ns at slow (2.392 to 3.063
+  ns on sign-off's extraction, 0.448 ns from the 1st to the 99th
+  percentile), against the aim of 0.35 ns; sign-off's clock checks pass.
+  The latest registers are the loader FIFO's behind the 16 clock-net
+  buffers of the ECO, whose long leaf wires now end at one buffer input.
+- Placed setup of this netlist is -0.213 ns at slow with ideal clocks. CI
+  prints placed timing and does not fail on it; the tree stage repairs
+  setup to +0.229 ns on placement estimates and the ECO to +0.026 ns on
+  sign-off's extraction.
 - Five mutants survive the testbench, within the bars. Applied by hand to
   a copy of the RTL, none changed any output port in the bench's runs or in
   a random stress run, and no behaviour of the interface that they break
@@ -152,24 +159,22 @@ base repeated the third closing run (commit 8310858) figure for figure.
 
 ## What sign-off left out
 
-Sign-off passes with notes that say what a check left out or estimated. The
-rebuild of release 1.0 from its placement (`signoff run` over every check on
-26 December: 29 passed, `rebuilt` failed because that build wrote no hand-off
-views) gave these, which the release run of 1.0 gave as well:
+Sign-off passes with notes that say what a check left out or estimated.
+The base's sign-off in the closing run of 27 December gave these:
 
 - `equiv` proves the final netlist equal to the synthesized one, register by
   register, with `scan_en` and `test_mode` at 0 only, and does not compare
   the eight `scan_out` ports. The scan path is covered by the own scan shift
   simulation, not by a proof.
 - `rtl` matches the final netlist to the RTL by proof where the proof
-  closes, and over 20,000 random cycles where it does not: 403 of 21,960
+  closes, and over 20,000 random cycles where it does not: 449 of 21,957
   compare points, among them the MAC lanes' `k1_high_q` products, rest on
-  simulation only. Revision B was not rerun for this note in that session.
+  simulation only.
 - `crossings` searched func mode only, takes an input that the SDC times
   against a clock as synchronous, and checks structure only; Gray coding,
-  pulse widths and data stability are left to the testbench.
+  pulse widths and data stability are left to the testbench and to `make
+  check-crossing`.
 - `structure` lists two latches, the scan lockup latches.
-- `electrical` counts antenna diodes as capacitance, not as fanout.
 - `corners` scales one nominal extraction: the kit's rules have no corners,
   so maximum and minimum RC are its capacitance times 1.12 and 0.88.
 - `routing`: the router's checker skips some LEF58_ENCLOSURE rules of the
@@ -183,7 +188,6 @@ views) gave these, which the release run of 1.0 gave as well:
 - `coverage` does not count 49 points in constant functions or in code that
   constants switch off.
 - `mutants` lists five survivors (Open items).
-
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off:
