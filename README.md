@@ -55,7 +55,7 @@ base:
 
 | revision | what it is | sign-off | own checks |
 |---|---|---|---|
-| A, the base | the RTL of a3bc360, the flow's build to GDS | **SIGNOFF PASS**, 30 checks passed, the committed views of 25e6eed compared by `rebuilt`; frozen, levels, faults and record not applicable | hand-off SDC check passes (24 port slacks within 0.4 ps of sign-off's); scan shift, four-state reset check and layout measures not yet run on this build |
+| A, the base | the RTL of a3bc360, the flow's build to GDS | **SIGNOFF PASS**, 30 checks passed, the committed views of 25e6eed compared by `rebuilt`; frozen, levels, faults and record not applicable | hand-off SDC check (24 port slacks within 0.4 ps of sign-off's), and on the base rebuilt from the same routed database (layer XOR against the signed-off GDS: no layer differs) scan shift through all 8 chains, four-state reset check, layout measures: pass |
 | B, the metal-only respin | the base's database with the patch in `eco/` put in by 21 spare cells, no cell added, moved or removed | open: the respin of aef2315 is not signed off. The respin before it passed 22 checks, among them `equiv` against the patched RTL, and failed `frozen` (its status flop joined a leaf of spare flops alone, which aef2315 mends) | not run on the respin of aef2315 |
 
 That build needed four changes to the flow, each committed before the
@@ -68,8 +68,9 @@ runs up to three rounds (7efb561), and revision B's status flop joins a clock
 leaf that already clocks design registers (aef2315). The third ECO round of
 the signed-off base was run by hand on that clone's second-round database
 with the committed script, which is what a clean build runs in one `make`;
-a later `make final` in the clone ran the three rounds again and wrote a
-byte-identical routed database. The base's views are committed in 25e6eed.
+later `make final` runs in the clone ran the three rounds again and wrote a
+byte-identical routed database, and the last one's GDS has no layer that
+differs from the signed-off one. The base's views are committed in 25e6eed.
 This layout is not yet a release: revision B's sign-off and the release run,
 a `make signoff RECORD=1` on a clean clone of one commit that repeats these
 figures and then `signoff run --release`, are open.
@@ -107,8 +108,8 @@ record (Release run).
 | clock trees | register arrivals within 0.35 ns at slow, SRAM clock pins 0.3 to 0.5 ns ahead, port skew, clock slew | every clock item passes (port skew 0.146 ns on `clk` at slow, clock slew 98.8 ps at typ); SRAM pins 0.356 to 0.434 ns ahead at the tree; routed `clk` register arrivals 2.392 to 3.063 ns at slow (0.671 ns; 1st to 99th percentile 2.420 to 2.868 ns), over the 0.35 ns aim | sign-off, tree log and `scripts/clock_spread.tcl` on sign-off's slow extraction, closing run |
 | group rate | at most 80 cycles a group | 80 cycles | sign-off bench, closing run |
 | cells | about 33,000 placed | 63,133 standard cells after the tree, 6,947 tie cells shared away; 1,029,770 um2 of cells at the end. The planned size was corrected at trial synthesis (`runs/trial_synthesis.rst`): the netlist holds 49,510 cells with two MAC lanes, because each multiplier maps to about twice the cells that the plan assumed in this kit, which has no full-adder cell. One lane would save about 10,000 cells but halve the throughput (160 cycles a group against the required 80), so it was not taken | flow log and sign-off, closing run |
-| outline | about 2:1 at 52% starting utilization | core 2819.04 x 1409.94 um (aspect 1.999); die 2838.24 x 1432.62 um | floorplan, unchanged since release 1.0 |
-| spare cells | about 3% of cell area, every cell within 100 um of a cluster | 165 clusters, 32,033 um2 (3.6% of the placed cell area) | placement log, closing run |
+| outline | about 2:1 at 52% starting utilization | core 2819.04 x 1409.94 um (aspect 1.999), 52.1%; die 2838.24 x 1432.62 um | `make check-layout`, closing run |
+| spare cells | about 3% of cell area, every cell within 100 um of a cluster | 165 clusters, 3.11% of the final cell area, farthest cell 84.0 um | `make check-layout`, closing run |
 | routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | routing check passes | sign-off, closing run |
 | static IR drop | 3% per rail | 0.103% on VSS (1.23 mV), 0.063% on VDD | sign-off, closing run |
 | DRC, LVS, antennas | clean | DRC, LVS, antennas and routing pass | sign-off, closing run |
