@@ -1,0 +1,452 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(SENSE_BASE_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(SENSE_FLOW)/set_rc.tcl
+source $::env(FASTROUTE_TCL)
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(SENSE_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set max_fanout 8
+
+# registers by their RTL names, as synthesis wrote them ("u_output.round_guard[0]$_DFF_P_"), with
+# packed arrays and structs flattened (round_kept[i][0] is round_kept[16 i], status_data.status[1]
+# is status_data[3])
+set registers {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL"} continue
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp {^(.*)\$_[A-Z0-9_]+_$} $name -> rtl_name]} { dict set registers $rtl_name $inst }
+}
+
+proc register {name} {
+  if {![dict exists $::registers $name]} { utl::error FLW 1001 "register $name is not in the database" }
+  return [dict get $::registers $name]
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} { utl::error FLW 1002 "[$inst getName]/$pin is not connected" }
+  return $net
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr count } }
+  return $count
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc centre {insts} {
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    lassign [location $inst] ix iy
+    set x [expr {$x + $ix / double([llength $insts])}]
+    set y [expr {$y + $iy / double([llength $insts])}]
+  }
+  return [list $x $y]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Every edit goes through these two, so the nets whose pins change are known for rerouting.
+# A spare cell and its tie net are dont_touch, which holds for the connection edits too.
+set touched {}
+proc disconnect {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} return
+  dict set ::touched [$net getName] $net
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  set inst [$iterm getInst]
+  set inst_held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $inst setDoNotTouch $inst_held
+  $net setDoNotTouch $held
+}
+
+proc connect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  disconnect $iterm
+  dict set ::touched [$net getName] $net
+  set inst_held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm connect $net
+  $inst setDoNotTouch $inst_held
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  dict set ::touched $name $net
+  return $net
+}
+
+# Functional loads of a net, so that the chains stay as stitched. A scan input is no functional
+# load, and neither is a buffer that hold repair put on the way to one.
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+
+# The gate behind a register's data pin, through the buffers and delay cells that hold repair and the
+# ECO's shift hold cells put in front of it (on the base of 8310858, eco_shift_1_28 stood between the
+# clear bit's AND and u_ring.clear_pivot_fault).
+proc logic_driver {net} {
+  set inst [driver $net]
+  while {$inst ne "NULL" && [is_buffer $inst]} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set inst [driver [$input getNet]]
+  }
+  return $inst
+}
+
+proc scan_only {inst} {
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
+    if {![is_buffer [$iterm getInst]] || ![scan_only [$iterm getInst]]} { return 0 }
+  }
+  return 1
+}
+
+proc functional_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
+    set inst [$iterm getInst]
+    if {[is_buffer $inst] && [scan_only $inst]} continue
+    lappend loads $iterm
+  }
+  return $loads
+}
+
+proc move_loads {loads net} {
+  foreach iterm $loads { connect [$iterm getInst] [[$iterm getMTerm] getName] $net }
+}
+
+# spare clusters and their cells that are still tied off
+set spares {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_\d+)_(flop_\d|nand|nor|inverter|mux|buffer)$} [$inst getName] -> prefix role]} {
+    dict set spares $prefix $role $inst
+  }
+}
+
+proc is_free {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} { return 0 }
+    if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match spare_*_tielo_* [$net getName]])} { return 0 }
+  }
+  return 1
+}
+
+proc nearest_cluster {point roles} {
+  set best {}
+  dict for {prefix cells} $::spares {
+    set ready 1
+    foreach role $roles {
+      if {![dict exists $cells $role] || ![is_free [dict get $cells $role]]} { set ready 0 }
+    }
+    if {!$ready} continue
+    set d [distance $point [location [dict get $cells [lindex $roles 0]]]]
+    if {$best eq "" || $d < [lindex $best 0]} { set best [list $d $prefix] }
+  }
+  if {$best eq ""} { utl::error FLW 1003 "no spare cluster has a free $roles" }
+  return [lindex $best 1]
+}
+
+proc spare {prefix role} {
+  set inst [dict get $::spares $prefix $role]
+  lappend ::used $inst
+  return $inst
+}
+
+set used {}
+set gates {}
+
+# the incremental global route follows every edit from here on
+global_route -start_incremental
+
+# round half to even
+# Each part's round-up decision moves from the guard register to guard AND (LSB OR sticky), made
+# by a spare NOR of LSB and sticky that selects the tied-low input of a spare mux over the guard.
+for {set part 0} {$part < 8} {incr part} {
+  set guard [register "u_output.round_guard\[$part\]"]
+  set lsb [register "u_output.round_kept\[[expr {16 * $part}]\]"]
+  set sticky [register "u_output.round_sticky\[$part\]"]
+  set guard_net [pin_net $guard Q]
+  set loads [functional_loads $guard_net]
+  if {![llength $loads]} { utl::error FLW 1004 "[$guard getName] drives no logic" }
+  set sinks {}
+  foreach iterm $loads { lappend sinks [$iterm getInst] }
+  set prefix [nearest_cluster [centre [concat $guard $lsb $sticky $sinks]] {mux nor}]
+  set nor [spare $prefix nor]
+  set mux [spare $prefix mux]
+
+  set below [new_net respin_round_below_$part]
+  connect $nor A [pin_net $lsb Q]
+  connect $nor B [pin_net $sticky Q]
+  connect $nor Y $below
+  set up [new_net respin_round_up_$part]
+  move_loads $loads $up
+  connect $mux A0 $guard_net
+  connect $mux S $below
+  connect $mux X $up
+  dict set gates round_$part [list [$nor getName] [$mux getName]]
+}
+
+# sticky pivot fault, core side
+# A spare scan flop holds the bit. It and the kept hold register both take the pulse OR the held bit
+# AND NOT the clear, so the hold register becomes a copy of it, and the spare drives the status word.
+set hold [register "u_regs.pivot_fault_hold"]
+set pulse [register "u_solver.pivot_fault_q"]
+set status [register "u_regs.status_data\[3\]"]
+set hold_net [pin_net $hold Q]
+set kept_net [pin_net $hold D]
+set pulse_net [pin_net $pulse Q]
+set hold_loads [functional_loads $hold_net]
+set sinks {}
+foreach iterm $hold_loads { lappend sinks [$iterm getInst] }
+set prefix [nearest_cluster [centre [concat $hold $pulse $status $sinks]] {flop_0 mux}]
+set flop [spare $prefix flop_0]
+set set_mux [spare $prefix mux]
+set flop_point [location $flop]
+
+set next_state [new_net respin_pivot_fault_next]
+connect $set_mux A0 $kept_net
+connect $set_mux A1 $pulse_net
+connect $set_mux S $pulse_net
+connect $set_mux X $next_state
+connect $hold D $next_state
+connect $flop D $next_state
+set sticky_net [new_net respin_pivot_fault]
+connect $flop Q $sticky_net
+move_loads $hold_loads $sticky_net
+# A hold buffer that drives a functional load and a scan input together moves with the
+# functional load, so its scan inputs go back to the kept register and the chains stay as
+# stitched (on the base of e8008c1, hold32705 fed both pins of u_regs.status_data[3], and the
+# move took that chain's link to the new flop: the scan trace forked there).
+set relinked 0
+foreach iterm $hold_loads {
+  set inst [$iterm getInst]
+  if {![is_buffer $inst]} continue
+  foreach load [[[$inst findITerm X] getNet] getITerms] {
+    if {[$load isInputSignal] && [[$load getMTerm] getName] eq "SCD"} {
+      connect [$load getInst] SCD $hold_net
+      incr relinked
+    }
+  }
+}
+utl::info FLW 1019 "$relinked scan inputs kept on [$hold_net getName] after its functional loads moved"
+
+# Clock, reset and scan enable come from the nearest leaf of each tree that has a free slot, found by
+# walking the tree's buffers down from the root of the net that the hold register uses.
+proc is_tree_buffer {inst} {
+  return [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]
+}
+
+proc tree_root {net} {
+  while {1} {
+    set inst [driver $net]
+    if {$inst eq "NULL" || ![is_tree_buffer $inst]} { return $net }
+    set net [pin_net $inst A]
+  }
+}
+
+proc tree_nets {root} {
+  set found {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_tree_buffer $inst]} {
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL"} { lappend nets $out }
+      }
+    }
+  }
+  return $found
+}
+
+proc drives_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_tree_buffer [$iterm getInst]]} { return 1 }
+  }
+  return 0
+}
+
+proc free_slot {root point} {
+  set best {}
+  foreach net [tree_nets $root] {
+    if {[load_count $net] >= $::max_fanout || [drives_buffer $net]} continue
+    set source [driver $net]
+    if {$source eq "NULL"} continue
+    set d [distance $point [location $source]]
+    if {$best eq "" || $d < [lindex $best 0]} { set best [list $d $net] }
+  }
+  if {$best eq ""} { utl::error FLW 1005 "no net under [$root getName] has a free slot" }
+  return [lindex $best 1]
+}
+
+# the leaves of the ungated core tree; post_cts.tcl leaves a free slot on the one nearest each cluster
+set core_clock [[[$block findInst u_core_clock_mux.u_cell] findITerm X] getNet]
+if {[tree_root [pin_net $hold CLK]] ne $core_clock} { utl::error FLW 1006 "[$hold getName] is not on the ungated core tree" }
+set leaf [free_slot $core_clock $flop_point]
+connect $flop CLK $leaf
+connect $flop RESET_B [free_slot [tree_root [pin_net $hold RESET_B]] $flop_point]
+connect $flop SCE [free_slot [tree_root [pin_net $hold SCE]] $flop_point]
+
+# scan
+# The flop joins the chain link between two core registers nearest to it, where one register's
+# output feeds the next one's scan input directly, so that chain gets one flop longer. Both ends
+# count, because a link that merely passes the flop can still span hundreds of microns, and the
+# flop's output net then broke the antenna rule at the far scan input.
+proc on_core_tree {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {$net eq $::core_clock} { return 1 }
+    set source [driver $net]
+    if {$source eq "NULL"} { return 0 }
+    set input [$source findITerm A]
+    if {$input eq "NULL"} { set input [$source findITerm CLK] }
+    if {$input eq "NULL"} { return 0 }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+set best {}
+foreach inst [$block getInsts] {
+  set scan_in [$inst findITerm SCD]
+  if {$scan_in eq "NULL" || $inst eq $flop || [string match spare_* [$inst getName]]} continue
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} continue
+  set previous [driver $net]
+  if {$previous eq "NULL" || [$previous findITerm SCD] eq "NULL"} continue
+  set reach [expr {[distance [location $previous] $flop_point] + [distance $flop_point [location $inst]]}]
+  if {$best ne "" && $reach >= [lindex $best 0]} continue
+  if {![on_core_tree $previous] || ![on_core_tree $inst]} continue
+  set best [list $reach $previous $inst]
+}
+if {$best eq ""} { utl::error FLW 1007 "no chain link between core registers found" }
+lassign $best reach previous next
+connect $flop SCD [pin_net $previous Q]
+connect $next SCD $sticky_net
+utl::info FLW 1010 [format "%s joins the chain between %s and %s, %.1f um from the one to the other through it, clock leaf %s" \
+  [$flop getName] [$previous getName] [$next getName] [expr {$reach / double($dbu)}] [$leaf getName]]
+dict set gates pivot_core [list [$flop getName] [$set_mux getName]]
+
+# sticky pivot fault, ring side
+# The clear bit loses its gating by the mirror bit, whose input on the AND moves to another input of
+# that AND. The read data takes the mirror bit through a spare mux on the STATUS decode.
+set mirror [register "u_ring.mirror_pivot_fault"]
+set clear [register "u_ring.clear_pivot_fault"]
+set length_mirror [register "u_ring.mirror_length_error"]
+set read_flop [register "u_ring.ring_out_data\[1\]"]
+set mirror_net [pin_net $mirror Q]
+
+set gate [logic_driver [pin_net $clear D]]
+if {![regexp {^sg13g2_and\d_} [[$gate getMaster] getName]]} { utl::error FLW 1008 "[$gate getName] is no AND" }
+set gate_inputs {}
+set mirror_pin ""
+foreach iterm [$gate getITerms] {
+  if {![$iterm isInputSignal]} continue
+  if {[$iterm getNet] eq $mirror_net} { set mirror_pin [[$iterm getMTerm] getName] } else { lappend gate_inputs [$iterm getNet] }
+}
+if {$mirror_pin eq ""} { utl::error FLW 1008 "[$gate getName] does not read [$mirror getName]" }
+
+# the STATUS decode is the net that both that AND and the read gate of LENGTH_ERROR take
+set status_decode ""
+foreach iterm [functional_loads [pin_net $length_mirror Q]] {
+  foreach other [[$iterm getInst] getITerms] {
+    if {[$other isInputSignal] && [$other getNet] ne "NULL" && [lsearch -exact $gate_inputs [$other getNet]] >= 0} {
+      set status_decode [$other getNet]
+    }
+  }
+}
+if {$status_decode eq ""} { utl::error FLW 1009 "the STATUS decode was not found" }
+connect $gate $mirror_pin [lindex $gate_inputs 0]
+
+set select [logic_driver [pin_net $read_flop D]]
+if {![regexp {^sg13g2_mux2_} [[$select getMaster] getName]]} { utl::error FLW 1008 "[$select getName] is no mux" }
+set read_value [pin_net $select A1]
+set prefix [nearest_cluster [centre [list $select $mirror [driver $status_decode]]] {mux}]
+set read_mux [spare $prefix mux]
+set status_value [new_net respin_read_status_1]
+connect $read_mux A0 $read_value
+connect $read_mux A1 $mirror_net
+connect $read_mux S $status_decode
+connect $read_mux X $status_value
+connect $select A1 $status_value
+dict lappend gates pivot_ring [$read_mux getName]
+
+foreach inst $used { $inst setDoNotTouch 1 }
+dict for {change cells} $gates { utl::info FLW 1011 "$change: [llength $cells] spare cells, $cells" }
+utl::info FLW 1012 "[llength $used] spare cells used, [dict size $touched] nets touched"
+
+# fanout of every net that the respin touched
+foreach {name net} $touched {
+  if {[load_count $net] > $max_fanout} { utl::error FLW 1013 "$name has [load_count $net] loads" }
+}
+
+# reroute
+# No cell is added, moved or removed, so the fillers stay, and the kit's metal fill is not used
+# (USE_FILL), so there is no fill to redo after routing.
+set taken 0
+foreach {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr taken
+  }
+}
+global_route -end_incremental
+utl::info FLW 1014 "$taken wires taken out, [dict size $touched] nets to route"
+# The router can stop with DRT-1231 (a pin without access point) on a net that the respin did not
+# touch. That net's wire is taken out as well and the route runs again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_respin_drc.rpt -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {DRT-1231\][^\n]*} $log]
+  if {![llength $pins] || $attempt > 3} { error $message }
+  foreach line $pins {
+    foreach word [regexp -all -inline {\S+/\S+} $line] {
+      set inst [$block findInst [file dirname [string trimright $word .,]]]
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm [file tail [string trimright $word .,]]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getNet] getWire] ne "NULL"} { odb::dbWire_destroy [[$iterm getNet] getWire] }
+    }
+  }
+  utl::warn FLW 1017 "detailed route stopped with DRT-1231, attempt [expr {$attempt + 1}]"
+}
+set violations [drt::detailed_route_num_drvs]
+utl::info FLW 1015 "$violations router violations after detailed route"
+if {$violations > 0} { utl::warn FLW 1018 "the router left $violations violations, listed in 6_0_respin_drc.rpt" }
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_respin_antennas.log
+global_connect
+check_placement -verbose
+if {![design_is_routed]} { utl::error FLW 1016 "the respin left unrouted nets" }
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
