@@ -8,7 +8,94 @@ synthesizes the copy as the reference of the equivalence check, and runs
 ``flow/respin.tcl`` on the base's final database as the fill stage of the
 flow variant ``respin``, followed by the stock report and GDS steps.
 
-The run recorded here is revision B in the release run: ``make signoff
+Revision B of the current layout
+--------------------------------
+
+The current base is the layout built again from the RTL with the
+configuration request fix (``runs/closure.rst``, Layout after the
+configuration request fix). Revision B on it was made in the clean clone of
+that closing run (``/work/closing6``, 27 December), on the base's routed and
+final databases that its ``make final`` had left, at commit 0f55f2a, whose
+flow files are those of aef2315 and c551408: ``make respin handoff
+check-xor BUILD=build/route NUM_CORES=6`` (13:39 to 14:05, with the base's
+hand-off views written again on the way) and ``make views-respin``. The
+views so made are committed in 8480016. The base's views written again were
+byte-identical to the committed ones (25e6eed), as were the respin's to the
+files of 8480016.
+
+.. code-block:: text
+
+   [INFO FLW-1019] 0 scan inputs kept on u_regs.pivot_fault_hold after its functional loads moved
+   [INFO FLW-1010] spare_131_flop_0 joins the chain between u_loader.accepted_weight\[7\]$_DFF_P_ and u_loader.accepted_weight\[23\]$_DFF_P_, 107.5 um from the one to the other through it, clock leaf clknet_leaf_252_core_clk_regs
+   [INFO FLW-1020] STATUS read of bit 1: decode _40382_, acceptance _26519_, in front of eco_shift_1_42
+   [INFO FLW-1012] 21 spare cells used, 79 nets touched
+   [INFO FLW-1014] 58 wires taken out, 79 nets to route
+   [INFO FLW-1015] 0 router violations after detailed route
+   [INFO ANT-0002] Found 0 net violations.
+
+The rounding change takes a NOR and a mux in each of spare_2, spare_14 to
+spare_18 and spare_34 and spare_35 (16 gates); the pivot-fault bit takes
+spare_131_flop_0 and spare_131_mux (2) on the core side, and spare_147_mux,
+spare_147_nand and spare_147_inverter (3) on the ring side, in front of
+bit 1 of the ring read data. The flop's leaf, ``clknet_leaf_252_core_clk_regs``,
+clocks registers of the design (aef2315); on the respin of ce6f3d9 the leaf
+nearest the flop clocked spare flops alone, and sign-off's ``frozen``
+counted its buffer as added to the tree (``runs/closure.rst``).
+
+``handoff/xor.txt`` of the same build, and ``make check-xor BAD=1`` on the
+same two files afterwards (20 s), which must fail:
+
+.. code-block:: text
+
+   XOR PASS: no layer outside the metal stack differs; metal and via layers changed: Metal1.drawing 122, Metal2.drawing 398, Via1.drawing 204, Via2.drawing 394, Metal3.drawing 213, Via3.drawing 72, Metal4.drawing 41, Via4.drawing 14, Metal5.drawing 6
+   XOR FAIL: 4 layers outside the metal stack differ (Activ.drawing 6, GatPoly.drawing 7, Cont.drawing 46, pSD.drawing 1)
+
+Sign-off at 8480016 in the same clone, ``signoff run
+signoff/sense_respin.toml --out build/signoff_respin -j 4 --record``
+(14:08 to 15:01, beside the 14-thread flow of the release run), with the
+base's final database of the same build as ``[frozen] start`` and the views
+of 8480016 compared by ``rebuilt``:
+
+.. code-block:: text
+
+   SIGNOFF PASS sense_respin: 31 passed; not applicable: levels, faults, record
+   figures: bench_group_cycles=80 synth_cells=48107 die_area_um2=4.0661e+06 core_area_um2=3.9747e+06 cell_area_um2=1.0298e+06 wire_length_um=4.0607e+06 power_mw=79.737 period_ns=8.333 setup_slack_ns=0.025869 hold_slack_ns=0.034871 timed_endpoints=28800 exceptions=10 excepted_endpoints=268 max_delays_ns=8.333
+   PASS  rebuilt      7 of 7 items passed, 1 s
+   PASS  frozen       12 of 12 items passed, 383 s
+   PASS  clocks       13 of 13 items passed, 665 s
+   PASS  equiv        6 of 6 items passed, 1297 s
+   PASS  drc          3 of 3 items passed, 2845 s
+   PASS  ir           2 of 2 items passed, 2979 s
+   PASS  goals        5 of 5 items passed, 0 s
+
+``frozen`` found 0 changes in each of its twelve items (ports, placement,
+base layers, clock tree, pins, pin order, outline, TopVia1 to TopMetal2,
+and no unused exception), and the goals ``cells_added``, ``cells_moved``
+and ``cells_removed`` read 0. Setup at slow (+0.0259 ns) and hold at fast
+(+0.0349 ns) are within 0.6 ps of the base's (+0.0264, +0.0349 ns); power
+79.74 mW against the base's 79.73; IR drop 0.103% on ``VSS`` and 0.063% on
+``VDD``; clock slew 98.8 ps at typ; port skew on ``clk`` at slow 0.146 ns.
+``synth_cells`` (48,107) counts the synthesis of the patched RTL, the
+reference of ``equiv``, not the layout, which has the base's cells. The run
+wrote revision B's rows of ``runs/signoff.csv`` (release 1.0's rows were
+there before). Five mutants survive, the same five as on the base.
+
+Own checks on revision B and its hand-off SDC check in the same shell:
+
+.. code-block:: text
+
+   chain 3: 812 registers, 256 bits compared, pass
+   SCAN SHIFT PASS: 8 chains, 1068 shift cycles
+   XCHECK PASS: 8 control outputs known on every edge for 300 ring_clk cycles after reset
+   MEASURE LAYOUT PASS: every item
+   HANDOFF SDC PASS: 24 port slacks within 0.05 ns of sign-off's
+
+The largest port-slack difference was 0.4 ps (shift, typ, output setup).
+
+Release 1.0
+-----------
+
+The run recorded below is revision B in the release run of release 1.0: ``make signoff
 RECORD=1`` on a clean clone of commit 374ec16 (release 1.0) in
 ``/work/closing4``, beside the locked limits, with an empty ``HOME``, which
 built the base and then, on 6 threads beside the base's sign-off, ``make

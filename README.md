@@ -56,7 +56,7 @@ base:
 | revision | what it is | sign-off | own checks |
 |---|---|---|---|
 | A, the base | the RTL of a3bc360, the flow's build to GDS | **SIGNOFF PASS**, 30 checks passed, the committed views of 25e6eed compared by `rebuilt`; frozen, levels, faults and record not applicable | hand-off SDC check (24 port slacks within 0.4 ps of sign-off's), and on the base rebuilt from the same routed database (layer XOR against the signed-off GDS: no layer differs) scan shift through all 8 chains, four-state reset check, layout measures: pass |
-| B, the metal-only respin | the base's database with the patch in `eco/` put in by 21 spare cells, no cell added, moved or removed | open: the respin of aef2315 is not signed off. The respin before it passed 22 checks, among them `equiv` against the patched RTL, and failed `frozen` (its status flop joined a leaf of spare flops alone, which aef2315 mends) | not run on the respin of aef2315 |
+| B, the metal-only respin | the base's database with the patch in `eco/` put in by 21 spare cells, no cell added, moved or removed | **SIGNOFF PASS**, 31 checks passed (the respin of aef2315 on that base, at 8480016), `frozen` 12 of 12 and no cell added, moved or removed, the committed views of 8480016 compared by `rebuilt`; levels, faults and record not applicable | scan shift through all 8 chains (one of 812 registers), four-state reset check, layout measures, hand-off SDC check (24 port slacks within 0.4 ps), layer XOR through Cont: pass |
 
 That build needed four changes to the flow, each committed before the
 stage that uses it ran again in the same clean clone: revision B's ring-side
@@ -71,9 +71,13 @@ with the committed script, which is what a clean build runs in one `make`;
 later `make final` runs in the clone ran the three rounds again and wrote a
 byte-identical routed database, and the last one's GDS has no layer that
 differs from the signed-off one. The base's views are committed in 25e6eed.
-This layout is not yet a release: revision B's sign-off and the release run,
-a `make signoff RECORD=1` on a clean clone of one commit that repeats these
-figures and then `signoff run --release`, are open.
+Revision B was then made on that base in the same clone at 0f55f2a and
+signed off at 8480016, whose views are its own (`runs/respin.rst`, Revision
+B of the current layout). Both revisions of the current layout are thus
+signed off on one build, but this layout is not yet a release: the release run, a `make signoff RECORD=1` on a clean clone of
+one commit that repeats these figures and then `signoff run --release`, is
+open. The scripts of release 1.0's ECO and revision B, which this layout no
+longer runs, are kept in `archive/` and run at 374ec16.
 
 The clock-tree flow of the release 1.1 trials (`sg13g2_buf_16` trunks on
 Metal4 and Metal5, the `clk` tree balanced again on sign-off's extraction in
@@ -85,20 +89,21 @@ in `runs/release_1_1.rst`.
 
 Closed: release 1.0 (374ec16), both revisions signed off with the own
 checks, the layer XOR and the hand-off views. The current layout, built from
-the RTL with the configuration request fix, has its base signed off in the
-closing run of 27 December, and the base's views are committed. Open:
-revision B's sign-off on the current base, the release run of the current
+the RTL with the configuration request fix, has both revisions signed off
+in the closing run of 27 December (base 30 checks passed, revision B 31),
+with the own checks, the layer XOR and the hand-off SDC check, and the
+views of both are committed (8480016). Open: the release run of the current
 layout, the two status hazards found by simulation, and the items below.
 `signoff/pending` is empty. The figures below come from the closing run,
-whose base was built at commit 7efb561 and whose base views are committed
-in 25e6eed.
+whose base was built at commit 7efb561 and whose revision B was made at
+0f55f2a and signed off at 8480016.
 
 ## Targets and measured results
 
 Figures name the run that made them. "The closing run" is the run of 27
 December recorded in `runs/closure.rst` (Layout after the configuration
 request fix), with the base built at commit 7efb561; the base's rows of
-`runs/signoff.csv` come from it, and revision B's are still release 1.0's. Release 1.0's figures are in the same
+`runs/signoff.csv` come from it, and revision B's from its sign-off at 8480016. Release 1.0's figures are in the same
 record (Release run).
 
 | target | specification | measured | source |
@@ -115,7 +120,7 @@ record (Release run).
 | DRC, LVS, antennas | clean | DRC, LVS, antennas and routing pass | sign-off, closing run |
 | mutants | 85% of 30 and 70% of 20 | pass, with five survivors (Open items) | sign-off, closing run |
 | coverage | 90% lines and branches | pass | sign-off, closing run |
-| revision B | spare cells only, under 30 gates a change, no cell added, moved or removed, layers through Cont unchanged | 21 spare cells (16, 2 and 3 a change); the layer XOR of the respin of ce6f3d9 found no layer outside the metal stack changed; the goals of no cell added, moved or removed were not reached by its stopped sign-off, and the respin of aef2315 is not signed off | sign-off of `sense_respin` and `make check-xor`, closing run |
+| revision B | spare cells only, under 30 gates a change, no cell added, moved or removed, layers through Cont unchanged | 21 spare cells (16, 2 and 3 a change); no layer outside the metal stack changed (layer XOR); 0 cells added, moved or removed, `frozen` 12 of 12; setup +0.026 ns at slow, hold +0.035 ns at fast, 79.7 mW, as the base | sign-off of `sense_respin` and `make check-xor`, closing run |
 | pixel accuracy | stated in the plan | largest error of a part (real or imaginary) seen for condition numbers from 10 to 30 at R = 4: 1.35 LSB of Q4.12 with seed 1, 1.450 with seed 2 and 1.455 with seed 4; a measured figure, not a derived bound | `python3 model/accuracy.py --columns 1000 --seed N` |
 
 ## Open items
@@ -226,6 +231,7 @@ generator.
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `eco/` | revision B's patch to the RTL |
+| `archive/` | scripts that the current layout no longer runs, kept with the commit at which they run: release 1.0's base ECO and revision B scripts, which run at 374ec16 (`archive/README.rst`); neither the build nor CI reads them |
 | `tb/` | the top-level testbench, for both revisions (`+revision=B`) |
 | `model/` | the bit-exact model, the double-precision reference, the vector generator and the accuracy analysis |
 | `tests/` | generated vectors (`cases/`), the scan shift and four-state benches |
