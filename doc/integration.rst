@@ -5,8 +5,9 @@ The ``sense`` block is a flat IHP SG13G2 hard macro with 14 SRAMs inside. It
 is delivered in two revisions from one layout, and both have the same
 outline, pins and supply grid. The chip sees the block through the views
 that ``make handoff`` writes (see Hand-off views). Figures below that come
-from a layout name the run that measured them, and the closing run's figures
-replace them.
+from a layout name the run that measured them: mostly the closing run of 27
+December, whose sign-off figures and GDS the release run of 1.0.1 (commit
+8480016) repeated exactly.
 
 Outline and layers
 ------------------
@@ -372,8 +373,9 @@ properties and the metal stack from its stream map, XORs the two GDS files
 on every layer, and prints the shapes of the difference for each. It fails
 on any difference outside the metal stack. With ``make check-xor BAD=1`` it
 compares against a copy of the respin with one logic cell moved by a site,
-and fails. On revision B of the closing run it passed, with differences
-only on the layers below (``handoff/xor.txt``, ``runs/closure.rst``).
+and fails. On revision B of the release run of 1.0.1 (commit 8480016) it
+passed, with differences only on the layers below (``handoff/xor.txt``,
+``runs/respin.rst``); the closing run of 27 December gave the same counts.
 
 .. list-table::
    :header-rows: 1
@@ -383,31 +385,31 @@ only on the layers below (``handoff/xor.txt``, ``runs/closure.rst``).
      - area (um2)
    * - Metal1
      - 122
-     - 1.6
+     - 1.5
    * - Via1
-     - 255
-     - 8.6
+     - 204
+     - 7.1
    * - Metal2
-     - 587
-     - 738.4
+     - 398
+     - 490.4
    * - Via2
-     - 637
-     - 23.0
+     - 394
+     - 14.2
    * - Metal3
-     - 326
-     - 1499.6
+     - 213
+     - 996.4
    * - Via3
-     - 88
-     - 3.2
+     - 72
+     - 2.6
    * - Metal4
-     - 50
-     - 439.3
+     - 41
+     - 413.0
    * - Via4
-     - 20
-     - 0.7
+     - 14
+     - 0.5
    * - Metal5
-     - 10
-     - 254.8
+     - 6
+     - 127.0
 
 Hand-off views
 --------------
@@ -449,8 +451,9 @@ are written without the SDC's input driver, and every arc starts from an
 ideal edge at the pin. ``make views`` copies the LEF and the timing views
 into ``views/`` for committing, where sign-off would compare them with the
 ones just built (``[[rebuilt]]``). The committed views come from the base
-and revision B of the closing run of 27 December, whose sign-off compared
-them with the same build (``views/README.rst``).
+and revision B of the closing run of 27 December (committed in 25e6eed and
+8480016), whose sign-off compared them with the same build, and the release
+run of 1.0.1 compared them again with its own (``views/README.rst``).
 
 Hand-off constraints
 --------------------
@@ -484,10 +487,9 @@ with brackets and ``$`` unescaped is not known.
 Open items
 ----------
 
-- The current layout has no release run yet. Release 1.0 (commit 374ec16)
-  is the last release; its insertion, drop and pins are those of its own
-  views, and its ring node has the configuration request fault that the
-  current RTL mends.
+- Release 1.0.1 (commit 8480016) replaces release 1.0 (commit 374ec16),
+  whose insertion, drop and pins are those of its own views and whose ring
+  node has the configuration request fault that 1.0.1 mends.
 - A core reset shorter than two ``ring_clk`` cycles during a configuration
   transfer, and a ring reset while the core's transfer count is 1, can
   each let a ``STATUS`` read return status from before the reset

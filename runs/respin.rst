@@ -92,6 +92,16 @@ Own checks on revision B and its hand-off SDC check in the same shell:
 
 The largest port-slack difference was 0.4 ps (shift, typ, output setup).
 
+In the release run of 1.0.1 (``make signoff RECORD=1`` on a clean clone of
+8480016, ``runs/closure.rst``, Release run of the current layout) revision
+B was built again on the freshly built base with the same tool lines and
+counts, its GDS has no layer that differs from the one above, and its
+sign-off repeated these figures (SIGNOFF PASS, 31 passed, ``frozen`` 12 of
+12, goals met), as did its own checks and hand-off SDC check. The release
+bars on that build (``signoff run signoff/sense_respin.toml --release``)
+gave ``SIGNOFF PASS sense_respin: 32 passed; not applicable: levels,
+faults``, with ``record`` 16 of 16.
+
 Release 1.0
 -----------
 

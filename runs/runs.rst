@@ -415,11 +415,20 @@ or, for the ECO, the flow's STA on sign-off's extraction.
      - 60,044 at global route
      -
    * - closing run after the configuration request fix, a clean clone from a3bc360 to aef2315 (14 threads, ``runs/closure.rst``)
-     - 6_final; base SIGNOFF PASS, revision B not signed off
+     - 6_final; base SIGNOFF PASS; revision B (made at 0f55f2a) SIGNOFF PASS at 8480016
      - +0.026 (ECO, sign-off's extraction, slow)
      - 0
      - +0.035 (ECO, fast)
      - 0
      - 0 router violations; DRC passes
+     - 63,133 after the tree
+     - 1,029,770 final (sign-off)
+   * - release run of 1.0.1, ``make signoff RECORD=1`` on a clean clone of 8480016 (14 threads, then 8 and 6; ``runs/closure.rst``)
+     - 6_final, both revisions SIGNOFF PASS, release bars PASS
+     - +0.026 (ECO, sign-off's extraction, slow)
+     - 0
+     - +0.035 (ECO, fast)
+     - 0
+     - 0 router violations; DRC passes; GDS identical to the closing run's
      - 63,133 after the tree
      - 1,029,770 final (sign-off)

@@ -15,7 +15,8 @@ OpenROAD-flow-scripts at 120 MHz.
 
 The picture is the final GDS of the base in the closing run of 27 December
 (commit 7efb561, `make picture`; `runs/closure.rst`, Layout after the
-configuration request fix). It shows the sensitivity banks along the north
+configuration request fix); the release run of 1.0.1 built a GDS with no
+layer that differs from it. It shows the sensitivity banks along the north
 and south edges, the whitening and reorder macros at their east ends, and
 the four aliased banks in one column in the west, each pin edge facing one
 of its two channels.
@@ -35,49 +36,60 @@ the early leaves and the SRAM taps.
 
 ## Release
 
-**Release 1.0 is commit 374ec16.** The release run, `make signoff RECORD=1`
-on a clean clone of that commit with an empty `HOME` and the locked limits
-beside it, built both revisions from the sources and signed both off (base
-30 checks passed, revision B 31, the committed views compared), the own
-checks passed, and `signoff run --release` on that build gave SIGNOFF PASS
-for both (`runs/closure.rst`, Release run; `runs/respin.rst`). Release 1.0
-stays buildable: `git checkout 374ec16` and `make signoff RECORD=1` on a
-clean clone rebuild it.
-
-The RTL has changed since release 1.0. The ring side now starts a
-configuration transfer on the level of the core's request, not on its
-rising edge, so that a request and an acknowledge that change on one core
-edge may pass their synchronizers a ring cycle apart without the set being
-lost after two quick core resets (`make check-crossing`,
-`runs/crossing.rst`). The layout was therefore built again from the RTL
-with release 1.0's flow, and the closing run on 27 December signed off the
-base:
+**Release 1.0.1 is commit 8480016.** It is release 1.0's flow with the
+configuration request fix in the RTL. The release run, `make signoff
+RECORD=1` on a clean clone of that commit with an empty `HOME` and the
+locked limits beside it (27 December, 14:08 to 16:20), built both revisions
+from the sources and signed both off, the own checks passed, and `signoff
+run --release` on that build gave SIGNOFF PASS for both (`runs/closure.rst`,
+Release run of the current layout; `runs/respin.rst`, Revision B of the
+current layout):
 
 | revision | what it is | sign-off | own checks |
 |---|---|---|---|
-| A, the base | the RTL of a3bc360, the flow's build to GDS | **SIGNOFF PASS**, 30 checks passed, the committed views of 25e6eed compared by `rebuilt`; frozen, levels, faults and record not applicable | hand-off SDC check (24 port slacks within 0.4 ps of sign-off's), and on the base rebuilt from the same routed database (layer XOR against the signed-off GDS: no layer differs) scan shift through all 8 chains, four-state reset check, layout measures: pass |
-| B, the metal-only respin | the base's database with the patch in `eco/` put in by 21 spare cells, no cell added, moved or removed | **SIGNOFF PASS**, 31 checks passed (the respin of aef2315 on that base, at 8480016), `frozen` 12 of 12 and no cell added, moved or removed, the committed views of 8480016 compared by `rebuilt`; levels, faults and record not applicable | scan shift through all 8 chains (one of 812 registers), four-state reset check, layout measures, hand-off SDC check (24 port slacks within 0.4 ps), layer XOR through Cont: pass |
+| A, the base | the RTL of a3bc360, the flow's build to GDS | **SIGNOFF PASS**, 30 checks passed, the committed views compared by `rebuilt`; with the release bars 31 passed (`record` 16 of 16); frozen, levels and faults not applicable | scan shift through all 8 chains, four-state reset check, layout measures, hand-off SDC check (24 port slacks within 0.05 ns of sign-off's): pass |
+| B, the metal-only respin | the base's database with the patch in `eco/` put in by 21 spare cells, no cell added, moved or removed | **SIGNOFF PASS**, 31 checks passed, `frozen` 12 of 12, goals of no cell added, moved or removed met, the committed views compared by `rebuilt`; with the release bars 32 passed (`record` 16 of 16); levels and faults not applicable | scan shift through all 8 chains (one of 812 registers), four-state reset check, layout measures, hand-off SDC check, layer XOR through Cont: pass |
 
-That build needed four changes to the flow, each committed before the
-stage that uses it ran again in the same clean clone: revision B's ring-side
-gates are found by function rather than by the structure of 1.0's netlist
-(ce6f3d9), the ECO buffers register clock nets whose registers see more
-than 0.130 ns of slew at slow (9092bbc, after sign-off's clock slew failed
-with 17 `u_loader.fifo_entry` clock pins at up to 165 ps at typ), the ECO
-runs up to three rounds (7efb561), and revision B's status flop joins a clock
-leaf that already clocks design registers (aef2315). The third ECO round of
-the signed-off base was run by hand on that clone's second-round database
-with the committed script, which is what a clean build runs in one `make`;
-later `make final` runs in the clone ran the three rounds again and wrote a
-byte-identical routed database, and the last one's GDS has no layer that
-differs from the signed-off one. The base's views are committed in 25e6eed.
-Revision B was then made on that base in the same clone at 0f55f2a and
-signed off at 8480016, whose views are its own (`runs/respin.rst`, Revision
-B of the current layout). Both revisions of the current layout are thus
-signed off on one build, but this layout is not yet a release: the release run, a `make signoff RECORD=1` on a clean clone of
-one commit that repeats these figures and then `signoff run --release`, is
-open. The scripts of release 1.0's ECO and revision B, which this layout no
-longer runs, are kept in `archive/` and run at 374ec16.
+The release run repeated the closing run of the same day figure for figure:
+its routed database after the ECO is byte-identical to the closing run's,
+and neither revision's GDS has a layer that differs from the closing run's.
+Release 1.0.1 rebuilds with `git checkout 8480016` and `make signoff
+RECORD=1` on a clean clone (about 2 h 15 min on this machine's 15 cores).
+
+The fix: the ring side now starts a configuration transfer on the level of
+the core's request, not on its rising edge, so that a request and an
+acknowledge that change on one core edge may pass their synchronizers a ring
+cycle apart without the set being lost after two quick core resets (`make
+check-crossing`, `runs/crossing.rst`). The layout was built again from the
+RTL with release 1.0's flow, which needed four changes, each committed
+before the stage that uses it ran again in the closing run's clean clone:
+revision B's ring-side gates are found by function rather than by the
+structure of 1.0's netlist (ce6f3d9), the ECO buffers register clock nets
+whose registers see more than 0.130 ns of slew at slow (9092bbc, after
+sign-off's clock slew failed with 17 `u_loader.fifo_entry` clock pins at up
+to 165 ps at typ), the ECO runs up to three rounds (7efb561), and revision
+B's status flop joins a clock leaf that already clocks design registers
+(aef2315). The closing run's records are in `runs/closure.rst` (Layout after
+the configuration request fix). The scripts of release 1.0's ECO and
+revision B, which this layout no longer runs, are kept in `archive/` and run
+at 374ec16.
+
+**Release 1.0 is commit 374ec16.** Its release run, `make signoff RECORD=1`
+on a clean clone of that commit, signed off both revisions (base 30 checks
+passed, revision B 31, the committed views compared), the own checks passed,
+and `signoff run --release` on that build gave SIGNOFF PASS for both
+(`runs/closure.rst`, Release run). It has the configuration request fault
+that 1.0.1 mends. Release 1.0 stays buildable: `git checkout 374ec16` and
+`make signoff RECORD=1` on a clean clone rebuild it.
+
+| figure (base, sign-off) | release 1.0 | release 1.0.1 |
+|---|---|---|
+| setup at slow, hold at fast | +0.238 ns, +0.034 ns | +0.026 ns, +0.035 ns |
+| power, sustained workload | 79.9 mW | 79.7 mW |
+| IR drop, `VSS` and `VDD` | 0.107%, 0.079% | 0.103%, 0.063% |
+| register clock-pin slew at typ, worst | 69 ps | 98.8 ps |
+| port skew on `clk` at slow | 0.097 ns | 0.146 ns |
+| synthesized cells, final cell area | 47,243, 1,020,326 um2 | 49,510, 1,029,770 um2 |
 
 The clock-tree flow of the release 1.1 trials (`sg13g2_buf_16` trunks on
 Metal4 and Metal5, the `clk` tree balanced again on sign-off's extraction in
@@ -87,24 +99,25 @@ in `runs/release_1_1.rst`.
 
 ## Status
 
-Closed: release 1.0 (374ec16), both revisions signed off with the own
-checks, the layer XOR and the hand-off views. The current layout, built from
-the RTL with the configuration request fix, has both revisions signed off
-in the closing run of 27 December (base 30 checks passed, revision B 31),
-with the own checks, the layer XOR and the hand-off SDC check, and the
-views of both are committed (8480016). Open: the release run of the current
-layout, the two status hazards found by simulation, and the items below.
-`signoff/pending` is empty. The figures below come from the closing run,
-whose base was built at commit 7efb561 and whose revision B was made at
-0f55f2a and signed off at 8480016.
+Closed: release 1.0.1 (8480016), the current layout with the configuration
+request fix: both revisions signed off in its release run with the own
+checks, the layer XOR, the hand-off SDC check and the release bars. Release
+1.0 (374ec16) stays closed as it was. Open: the two status hazards found by
+simulation, and the items below. `signoff/pending` is empty. The figures
+below come from the release run of 1.0.1 at 8480016, which repeated those of
+the closing run of the same day (base built at commit 7efb561, revision B
+made at 0f55f2a).
 
 ## Targets and measured results
 
 Figures name the run that made them. "The closing run" is the run of 27
 December recorded in `runs/closure.rst` (Layout after the configuration
-request fix), with the base built at commit 7efb561; the base's rows of
-`runs/signoff.csv` come from it, and revision B's from its sign-off at 8480016. Release 1.0's figures are in the same
-record (Release run).
+request fix), with the base built at commit 7efb561 and revision B signed
+off at 8480016. The release run of 1.0.1 (a clean `make signoff RECORD=1`
+at 8480016, same record) repeated every sign-off figure of both revisions
+and built the same GDS, so the figures below are the release's as well; the
+rows of `runs/signoff.csv` are the ones both runs wrote. Release 1.0's
+figures are in the same record (Release run) and in the release table above.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -125,9 +138,6 @@ record (Release run).
 
 ## Open items
 
-- The release run of the current layout (a clean `make signoff RECORD=1`
-  that repeats the closing run's figures, then `signoff run --release` for
-  both revisions) has not been run.
 - A core reset shorter than two `ring_clk` cycles that falls in a
   configuration transfer can let a later `STATUS` read return a word from
   before the reset. The core takes the transfer again after the reset and
@@ -166,7 +176,8 @@ record (Release run).
 ## What sign-off left out
 
 Sign-off passes with notes that say what a check left out or estimated.
-The base's sign-off in the closing run of 27 December gave these:
+The base's sign-off in the closing run of 27 December gave these, and the
+release run of 1.0.1 the same:
 
 - `equiv` proves the final netlist equal to the synthesized one, register by
   register, with `scan_en` and `test_mode` at 0 only, and does not compare
