@@ -26,19 +26,24 @@ HANDOFF_LIBS_fast = $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 .PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS))
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS)) $(HANDOFF)/xor.txt
 
-# GDS, abstract, netlists, parasitics and constraints of one revision
+# GDS, abstract, netlists, parasitics and constraints of one revision. Its files are made again
+# when the content of the revision's database, GDS, scripts or constraints changes (content_hash in
+# the Makefile), not when only their dates move.
+HANDOFF_SCRIPTS = flow/handoff.mk flow/handoff_views.tcl flow/handoff_timing.tcl flow/handoff_sdc.tcl \
+  $(foreach mode,$(HANDOFF_MODES),constraints/$(TOP)_$(mode).sdc)
 define handoff_revision
+$$(eval $$(call content_hash,handoff_$(1),,$(HANDOFF_ODB_$(1)) $(HANDOFF_GDS_$(1)) $(HANDOFF_SCRIPTS),$(HANDOFF_LIBS_slow) $(HANDOFF_LIBS_typ) $(HANDOFF_LIBS_fast)))
 handoff-$(1): $(HANDOFF)/$(1)/$(TOP).gds $(HANDOFF)/$(1)/$(TOP).lef $(HANDOFF)/$(1)/$(TOP).v $(HANDOFF)/$(1)/$(TOP)_pg.v \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(TOP)_$(mode)_$(corner).lib \
     $(HANDOFF)/$(1)/$(TOP)_$(mode)_$(corner).sdc))
 	rm -f $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(TOP)_$(mode).sdc)
 
-$(HANDOFF)/$(1)/$(TOP).gds: $(HANDOFF_GDS_$(1))
+$(HANDOFF)/$(1)/$(TOP).gds: $(STAMPS)/handoff_$(1).hash
 	mkdir -p $$(@D)
-	cp $$< $$@
+	cp $(HANDOFF_GDS_$(1)) $$@
 
 HANDOFF_VIEWS_$(1) = $(addprefix $(HANDOFF)/$(1)/$(TOP),.lef .v _pg.v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef))
-$$(HANDOFF_VIEWS_$(1)) &: $(HANDOFF_ODB_$(1)) flow/handoff_views.tcl
+$$(HANDOFF_VIEWS_$(1)) &: $(STAMPS)/handoff_$(1).hash
 	mkdir -p $$(@D)
 	SENSE_ODB=$(HANDOFF_ODB_$(1)) SENSE_OUT=$(HANDOFF)/$(1) SENSE_LIBS="$(HANDOFF_LIBS_slow)" \
 	  SENSE_RCX_RULES=$(KIT)/rcx_patterns.rules $(OPENROAD) flow/handoff_views.tcl > $(HANDOFF)/$(1)/views.log 2>&1 \
@@ -48,8 +53,7 @@ endef
 # Each timing view is written in a session of its own with one corner's libraries, because
 # with several corners loaded a view takes the slow corner's clock-to-output.
 define handoff_timing
-$(HANDOFF)/$(1)/$(TOP)_$(2)_$(3).lib: $(HANDOFF)/$(1)/$(TOP)_$(3).spef $(HANDOFF_ODB_$(1)) \
-  constraints/$(TOP)_$(2).sdc flow/handoff_timing.tcl
+$(HANDOFF)/$(1)/$(TOP)_$(2)_$(3).lib: $(HANDOFF)/$(1)/$(TOP)_$(3).spef $(STAMPS)/handoff_$(1).hash
 	SENSE_ODB=$(HANDOFF_ODB_$(1)) SENSE_LIBS="$(HANDOFF_LIBS_$(3))" SENSE_SPEF=$(HANDOFF)/$(1)/$(TOP)_$(3).spef \
 	  SENSE_SDC=constraints/$(TOP)_$(2).sdc SENSE_MODE=$(2) SENSE_CORNER=$(3) SENSE_LIB=$$@ \
 	  $(OPENROAD) flow/handoff_timing.tcl > $(HANDOFF)/$(1)/$(2)_$(3).log 2>&1 \
@@ -58,8 +62,7 @@ $(HANDOFF)/$(1)/$(TOP)_$(2)_$(3).lib: $(HANDOFF)/$(1)/$(TOP)_$(3).spef $(HANDOFF
 
 # The stand-alone SDC names the reference pin that the committed constraints choose at this
 # corner, because the chip has none of sign-off's procedures to choose it.
-$(HANDOFF)/$(1)/$(TOP)_$(2)_$(3).sdc: $(HANDOFF)/$(1)/$(TOP)_$(3).spef $(HANDOFF_ODB_$(1)) \
-  constraints/$(TOP)_$(2).sdc flow/handoff_sdc.tcl
+$(HANDOFF)/$(1)/$(TOP)_$(2)_$(3).sdc: $(HANDOFF)/$(1)/$(TOP)_$(3).spef $(STAMPS)/handoff_$(1).hash
 	SENSE_ODB=$(HANDOFF_ODB_$(1)) SENSE_LIBS="$(HANDOFF_LIBS_$(3))" SENSE_SPEF=$(HANDOFF)/$(1)/$(TOP)_$(3).spef \
 	  SENSE_SDC=constraints/$(TOP)_$(2).sdc SENSE_MODE=$(2) SENSE_CORNER=$(3) SENSE_OUT=$$@ \
 	  $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF)/$(1)/$(2)_$(3)_sdc.log 2>&1 \
@@ -71,7 +74,8 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revisio
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing,$(revision),$(mode),$(corner))))))
 
 # every layer through Cont identical between the revisions
-$(HANDOFF)/xor.txt: $(HANDOFF)/base/$(TOP).gds $(HANDOFF)/respin/$(TOP).gds scripts/xor_layers.py
+$(eval $(call content_hash,handoff_xor,,scripts/xor_layers.py,))
+$(HANDOFF)/xor.txt: $(HANDOFF)/base/$(TOP).gds $(HANDOFF)/respin/$(TOP).gds $(STAMPS)/handoff_xor.hash
 	$(PYTHON_EXE) scripts/xor_layers.py $(HANDOFF)/base/$(TOP).gds $(HANDOFF)/respin/$(TOP).gds \
 	  --threads $(NUM_CORES) --report $@.new
 	mv $@.new $@

@@ -13,8 +13,12 @@ respin-rtl: $(RESPIN)/design.json
 respin-synth: $(RESPIN)/stamps/synth
 respin: $(STAMPS)/respin
 
+# The respin's steps, as the flow's stages, run again when the content of their inputs changes,
+# not their dates (content_hash in the Makefile).
+$(eval $(call content_hash,respin_rtl,,$(RTL_FILES) eco/revision_b.patch design.json flow/respin.mk,))
+
 # patched sources, and a design file that names them for sign-off
-$(RESPIN)/design.json: $(RTL_FILES) eco/revision_b.patch design.json flow/respin.mk
+$(RESPIN)/design.json: $(STAMPS)/respin_rtl.hash
 	rm -rf $(RESPIN)/rtl
 	mkdir -p $(RESPIN)
 	cp -r rtl $(RESPIN)/rtl
@@ -39,7 +43,11 @@ $(RESPIN)/stamps/synth: $(RESPIN)/design.json FORCE
 
 # The change is made on the base's final database by spare cells and metal, written as the fill
 # stage of its own flow variant, and finished by the stock report and GDS steps of that variant.
-$(STAMPS)/respin: $(RESPIN)/stamps/synth flow/respin.tcl $(RESPIN_START)
+# The synthesis stamp and the base's final stamp move only when those stages run again.
+RESPIN_INPUTS = $(RESPIN_BASE) $(RESPIN_BASE:.odb=.sdc) flow/respin.tcl flow/respin.mk flow/config.mk \
+  flow/set_rc.tcl flow/fastroute.tcl constraints/$(TOP)_func.sdc
+$(eval $(call content_hash,respin,$(RESPIN_START),$(RESPIN_INPUTS),$(FLOW_ARGS)))
+$(STAMPS)/respin: $(STAMPS)/respin.hash $(RESPIN)/stamps/synth
 	rm -rf $(RESPIN_RESULTS)
 	mkdir -p $(RESPIN_RESULTS) $(RESPIN_LOGS) $(STAMPS)
 	cp $(RESPIN_BASE:.odb=.sdc) $(RESPIN_RESULTS)/6_1_fill.sdc

@@ -221,7 +221,7 @@ generator.
 | `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`; synthesis, floorplan and placement, then the placement report, which prints placed WNS, TNS and hold at slow in both modes and fails on the SDC read, `check_setup`, the supply grid and `check_placement` but not on placed timing (the clocks are still ideal, and setup and hold are repaired after the tree); `make check-floorplan` and `signoff run --early` on the placed database; and `make check-crossing` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow stages, each rebuilt when the content of its inputs changes |
 | `make signoff` | a clean build to GDS in `build/route` (14 threads) and the base's hand-off views, then side by side: `signoff run` over every check and the own checks on the base (8 threads, output in `build/signoff.log`), and revision B on it (`make respin`), the hand-off views, the layer XOR, `signoff run signoff/sense_respin.toml` and the own checks on revision B (6 threads); `RECORD=1` writes both revisions' rows of `runs/signoff.csv` |
-| `make respin` | revision B: the patched RTL in a copy, its synthesis, and the metal-only ECO on the base's final database |
+| `make respin` | revision B: the patched RTL in a copy, its synthesis, and the metal-only ECO on the base's final database; like the flow stages and the hand-off files, each step runs again when the content of its inputs changes, not their dates |
 | `make views` | copies the LEF and Liberty views of both revisions from `make handoff` into `views/`, which sign-off's rebuilt check compares with a fresh build |
 | `make handoff`, `make check-xor` | GDS, LEF, Liberty per corner and mode, netlists, SPEF and SDC of both revisions in `build/.../handoff`, and the layer XOR of base against respin (`BAD=1` moves one cell and must fail) |
 | `make picture` | `doc/layout.png` from the final GDS |
