@@ -55,6 +55,9 @@ its routed database after the ECO is byte-identical to the closing run's,
 and neither revision's GDS has a layer that differs from the closing run's.
 Release 1.0.1 rebuilds with `git checkout 8480016` and `make signoff
 RECORD=1` on a clean clone (about 2 h 15 min on this machine's 15 cores).
+After it, 2282c57 changed only when revision B's steps and the hand-off
+files run again (on content, not dates); their commands and inputs are
+unchanged, and no full `make signoff` has run at that commit.
 
 The fix: the ring side now starts a configuration transfer on the level of
 the core's request, not on its rising edge, so that a request and an
