@@ -102,6 +102,21 @@ bars on that build (``signoff run signoff/sense_respin.toml --release``)
 gave ``SIGNOFF PASS sense_respin: 32 passed; not applicable: levels,
 faults``, with ``record`` 16 of 16.
 
+At 2282c57 revision B's steps and the hand-off files run again on a change
+of their inputs' content rather than their dates. In the release run's
+build, at b5c5f17, ``make respin handoff check-xor BUILD=build/route
+NUM_CORES=6`` (15 min; no hash files existed, so every step ran) gave the
+same tool lines (21 spare cells, 79 nets touched, 0 router violations), a
+GDS in which ``scripts/xor_layers.py`` found no layer that differs from the
+release run's (``metal and via layers changed: none``), byte-identical LEF
+and Liberty views, and hand-off SDCs that differ from the release run's
+only in the commit line of their header. In the closing run's build, with
+every tracked file touched as a fresh checkout leaves them, ``make respin
+handoff`` then did nothing in 1.3 s; a comment added to
+``scripts/xor_layers.py`` remade only ``handoff/xor.txt``, one added to
+``flow/respin.tcl`` put the respin out of date (``make -q``), and one added
+to the RTL rewrote the patched copy's hash.
+
 Release 1.0
 -----------
 

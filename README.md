@@ -57,7 +57,12 @@ Release 1.0.1 rebuilds with `git checkout 8480016` and `make signoff
 RECORD=1` on a clean clone (about 2 h 15 min on this machine's 15 cores).
 After it, 2282c57 changed only when revision B's steps and the hand-off
 files run again (on content, not dates); their commands and inputs are
-unchanged, and no full `make signoff` has run at that commit.
+unchanged, and no full `make signoff` has run at that commit. In the
+release run's build, `make respin handoff check-xor` at b5c5f17 (the
+first run under these rules, so every step ran again) made a revision B
+GDS with no layer that differs from the release's, the same LEF and
+Liberty views, and hand-off SDCs that differ only in the commit line of
+their header (`runs/respin.rst`).
 
 The fix: the ring side now starts a configuration transfer on the level of
 the core's request, not on its rising edge, so that a request and an
