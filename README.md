@@ -180,6 +180,14 @@ figures are in the same record (Release run) and in the release table above.
   from the message and the code path.
 - After tie sharing, tied pins stand up to 40 um from their tie (FLW-0980
   of the placement stage).
+- Setup margin at slow is +0.026 ns in release 1.0.1 against release
+  1.0's +0.238 ns. The ECO repairs setup on sign-off's extraction with no
+  margin (`repair_timing -setup_margin 0.0` in `flow/eco.tcl`), so it stops
+  just above zero once the earlier stages leave a miss there; the slack is
+  measured after sign-off's 250 ps setup uncertainty.
+- The `duplicates` tool pairs `archive/release_1_0/` with `flow/eco.tcl`
+  and `flow/respin.tcl` (copies kept on purpose) and `flow/post_cts.tcl`
+  with `flow/clock_tree.tcl` (shared procedures not yet merged).
 
 ## What sign-off left out
 
