@@ -22,7 +22,7 @@
              end else if (!round_kept[i][15] && sum[15]) begin
 --- a/rtl/sense_regs.sv
 +++ b/rtl/sense_regs.sv
-@@ -105,11 +105,8 @@
+@@ -109,11 +109,8 @@
          end
      end
  
@@ -36,7 +36,7 @@
  
      assign pivot_fault_clear = cfg_capture && cfg_data.clear_mask[STATUS_PIVOT_FAULT];
  
-@@ -117,7 +114,7 @@
+@@ -121,7 +118,7 @@
          if (!rst_n) begin
              pivot_fault_hold <= 1'b0;
          end else begin
@@ -47,7 +47,7 @@
  
 --- a/rtl/sense_ring.sv
 +++ b/rtl/sense_ring.sv
-@@ -110,7 +110,7 @@
+@@ -132,7 +132,7 @@
      logic       mirror_length_error;
      logic       mirror_configured;
      logic       mirror_busy;
@@ -56,7 +56,7 @@
      logic       status_fresh;
  
      assign cfg_busy     = cfg_req || cfg_ack_sync || cfg_pending;
-@@ -218,10 +218,8 @@
+@@ -251,10 +251,8 @@
      end
  
      // held configuration transfer
@@ -68,16 +68,16 @@
  
      always_ff @(posedge ring_clk) begin
          if (cfg_launch) begin
-@@ -231,7 +229,7 @@
+@@ -264,7 +262,7 @@
              cfg_hold.clear_mask  <= 8'd0;
              cfg_hold.clear_mask[STATUS_LENGTH_ERROR] <= clear_write && ring_in_data[STATUS_LENGTH_ERROR];
-             cfg_hold.count       <= cfg_count + 2'd1;
+             cfg_hold.tag         <= cfg_next_tag;
 -            clear_pivot_fault    <= clear_write && ring_in_data[STATUS_PIVOT_FAULT] && mirror_pivot_fault;
 +            clear_pivot_fault    <= clear_write && ring_in_data[STATUS_PIVOT_FAULT];
          end
      end
  
-@@ -301,6 +299,7 @@
+@@ -343,6 +341,7 @@
          end
          if (is_status) begin
              read_value[STATUS_LENGTH_ERROR] = mirror_length_error;

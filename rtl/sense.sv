@@ -79,9 +79,11 @@ module sense
     logic              cfg_req;
     config_transfer_t  cfg_data;
     logic              cfg_ack;
+    logic [2:0]        cfg_taken_tag;
     logic              ring_whiten_req;
     whiten_transfer_t  ring_whiten_data;
     logic              ring_whiten_ack;
+    logic [2:0]        whiten_taken_tag;
     logic              status_req;
     status_transfer_t  status_data;
     logic              status_ack;
@@ -103,9 +105,11 @@ module sense
         .cfg_req        (cfg_req),
         .cfg_data       (cfg_data),
         .cfg_ack        (cfg_ack),
+        .cfg_taken_tag  (cfg_taken_tag),
         .whiten_req     (ring_whiten_req),
         .whiten_data    (ring_whiten_data),
         .whiten_ack     (ring_whiten_ack),
+        .whiten_taken_tag(whiten_taken_tag),
         .status_req     (status_req),
         .status_data    (status_data),
         .status_ack     (status_ack),
@@ -134,9 +138,11 @@ module sense
         .cfg_req         (cfg_req),
         .cfg_data        (cfg_data),
         .cfg_ack         (cfg_ack),
+        .cfg_tag         (cfg_taken_tag),
         .whiten_req      (ring_whiten_req),
         .whiten_data_in  (ring_whiten_data),
         .whiten_ack      (ring_whiten_ack),
+        .whiten_tag      (whiten_taken_tag),
         .status_req      (status_req),
         .status_data     (status_data),
         .status_ack      (status_ack),

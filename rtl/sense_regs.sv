@@ -7,10 +7,12 @@ module sense_regs
     input  logic              cfg_req,
     input  config_transfer_t  cfg_data,
     output logic              cfg_ack,
+    output logic [2:0]        cfg_tag,
 
     input  logic              whiten_req,
     input  whiten_transfer_t  whiten_data_in,
     output logic              whiten_ack,
+    output logic [2:0]        whiten_tag,
 
     output logic              status_req,
     output status_transfer_t  status_data,
@@ -64,8 +66,10 @@ module sense_regs
     );
 
     // configuration receive
-    logic       cfg_capture;
-    logic [1:0] cfg_count;
+    // cfg_tag is the tag of the last transfer taken. A core reset clears it with the
+    // acknowledge, and the core may then take the same transfer again while its
+    // request is still high; the ring side ends each transfer on its own tag alone.
+    logic cfg_capture;
 
     assign cfg_capture = cfg_req_sync && !cfg_ack;
 
@@ -74,7 +78,7 @@ module sense_regs
             cfg_ack         <= 1'b0;
             cfg_valid       <= 1'b0;
             fetch_request   <= 1'b1;
-            cfg_count       <= 2'd0;
+            cfg_tag         <= 3'd0;
             cfg_accel       <= 1'b0;
             cfg_coil_config <= 3'd0;
             cfg_weight      <= 64'd0;
@@ -82,7 +86,7 @@ module sense_regs
             cfg_ack         <= 1'b1;
             cfg_valid       <= 1'b1;
             fetch_request   <= 1'b0;
-            cfg_count       <= cfg_data.count;
+            cfg_tag         <= cfg_data.tag;
             cfg_accel       <= cfg_data.accel;
             cfg_coil_config <= cfg_data.coil_config;
             cfg_weight      <= cfg_data.weight;
@@ -160,7 +164,7 @@ module sense_regs
     always_ff @(posedge clk) begin
         if (status_load) begin
             status_data.status <= status_word;
-            status_data.count  <= cfg_count;
+            status_data.tag    <= cfg_tag;
         end
     end
 
@@ -173,11 +177,14 @@ module sense_regs
     assign whiten_capture = whiten_req_sync && !whiten_held && !whiten_valid && !whiten_ack;
     assign whiten_done    = whiten_valid && whiten_ready;
 
+    logic [2:0] whiten_held_tag;
+
     always_ff @(posedge clk) begin
         if (whiten_capture) begin
-            whiten_config <= whiten_data_in.coil_config;
-            whiten_entry  <= whiten_data_in.entry;
-            whiten_data   <= whiten_data_in.data;
+            whiten_config   <= whiten_data_in.coil_config;
+            whiten_entry    <= whiten_data_in.entry;
+            whiten_data     <= whiten_data_in.data;
+            whiten_held_tag <= whiten_data_in.tag;
         end
     end
 
@@ -214,11 +221,18 @@ module sense_regs
         end
     end
 
+    // whiten_tag is the tag of the last write acknowledged. After a core reset the same
+    // write can be taken and acknowledged again; the ring side ends each write on its
+    // own tag alone, as for the configuration transfer.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             whiten_ack <= 1'b0;
+            whiten_tag <= 3'd0;
         end else if (whiten_done) begin
             whiten_ack <= whiten_req_sync && !whiten_withdrawn;
+            if (whiten_req_sync && !whiten_withdrawn) begin
+                whiten_tag <= whiten_held_tag;
+            end
         end else if (!whiten_req_sync) begin
             whiten_ack <= 1'b0;
         end

@@ -18,10 +18,12 @@ module sense_ring
     output logic              cfg_req,
     output config_transfer_t  cfg_data,
     input  logic              cfg_ack,
+    input  logic [2:0]        cfg_taken_tag,
 
     output logic              whiten_req,
     output whiten_transfer_t  whiten_data,
     input  logic              whiten_ack,
+    input  logic [2:0]        whiten_taken_tag,
 
     input  logic              status_req,
     input  status_transfer_t  status_data,
@@ -45,6 +47,8 @@ module sense_ring
     logic whiten_ack_sync;
     logic status_req_sync;
     logic fetch_sync;
+    logic [2:0] cfg_taken_sync;
+    logic [2:0] whiten_taken_sync;
 
     // the acknowledges restart high, so a sender leaving reset waits until the
     // receiver has really dropped its acknowledge
@@ -62,11 +66,28 @@ module sense_ring
         .q     (whiten_ack_sync)
     );
 
-    sense_sync u_status_req_sync (
+    // restarts high, so that a status word whose request crosses a ring reset is
+    // dropped: the mirror takes only words that the core loads after the release
+    sense_sync #(.RESET_VALUE(1'b1)) u_status_req_sync (
         .clk   (ring_clk),
         .rst_n (ring_rst_n),
         .d     (status_req),
         .q     (status_req_sync)
+    );
+
+    // the tags of the last transfers that the core took, one synchronizer per bit
+    sense_sync #(.WIDTH(3)) u_cfg_taken_sync (
+        .clk   (ring_clk),
+        .rst_n (ring_rst_n),
+        .d     (cfg_taken_tag),
+        .q     (cfg_taken_sync)
+    );
+
+    sense_sync #(.WIDTH(3)) u_whiten_taken_sync (
+        .clk   (ring_clk),
+        .rst_n (ring_rst_n),
+        .d     (whiten_taken_tag),
+        .q     (whiten_taken_sync)
     );
 
     sense_sync u_fetch_sync (
@@ -102,11 +123,12 @@ module sense_ring
 
     // handshake state
     logic       cfg_pending;
-    logic [1:0] cfg_count;
+    logic [2:0] cfg_tag;
+    logic [2:0] cfg_next_tag;
     logic       cfg_busy;
     logic       whiten_busy;
     logic       mirror_valid;
-    logic [1:0] mirror_count;
+    logic [2:0] mirror_tag;
     logic       mirror_length_error;
     logic       mirror_configured;
     logic       mirror_busy;
@@ -115,7 +137,10 @@ module sense_ring
 
     assign cfg_busy     = cfg_req || cfg_ack_sync || cfg_pending;
     assign whiten_busy  = whiten_req || whiten_ack_sync;
-    assign status_fresh = mirror_valid && mirror_count == cfg_count;
+    // a read is fresh once a word carries the tag of the last transfer started, so the
+    // core loaded it after taking that transfer; until the first transfer after a ring
+    // reset has started, no word is fresh
+    assign status_fresh = mirror_valid && cfg_tag != 3'd0 && mirror_tag == cfg_tag;
 
     // acceptance
     logic slot_accept;
@@ -200,17 +225,25 @@ module sense_ring
     assign cfg_launch = commit_write || clear_write ||
                         ((cfg_pending || fetch_sync) && !cfg_req && !cfg_ack_sync);
 
+    // A transfer ends when the core returns its tag. After a ring reset cfg_tag is 0,
+    // and the first transfer takes the tag that follows the one that the core last
+    // took, so neither a status word loaded before the core takes it nor an
+    // acknowledge of an earlier transfer can match it. That first transfer starts no
+    // earlier than two cycles after the release (the acknowledge's synchronizer
+    // restarts high), when the core's tag has passed its synchronizer.
+    assign cfg_next_tag = next_tag(cfg_tag != 3'd0 ? cfg_tag : cfg_taken_sync);
+
     // pending starts set, so the reset values go to the core once the ring leaves reset
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             cfg_req     <= 1'b0;
             cfg_pending <= 1'b1;
-            cfg_count   <= 2'd0;
+            cfg_tag     <= 3'd0;
         end else begin
             if (cfg_launch) begin
-                cfg_req   <= 1'b1;
-                cfg_count <= cfg_count + 2'd1;
-            end else if (cfg_req && cfg_ack_sync) begin
+                cfg_req <= 1'b1;
+                cfg_tag <= cfg_next_tag;
+            end else if (cfg_req && cfg_taken_sync == cfg_tag) begin
                 cfg_req <= 1'b0;
             end
             cfg_pending <= cfg_pending && !cfg_launch;
@@ -230,7 +263,7 @@ module sense_ring
             cfg_hold.weight      <= commit_write ? shadow_weight : committed_weight;
             cfg_hold.clear_mask  <= 8'd0;
             cfg_hold.clear_mask[STATUS_LENGTH_ERROR] <= clear_write && ring_in_data[STATUS_LENGTH_ERROR];
-            cfg_hold.count       <= cfg_count + 2'd1;
+            cfg_hold.tag         <= cfg_next_tag;
             clear_pivot_fault    <= clear_write && ring_in_data[STATUS_PIVOT_FAULT] && mirror_pivot_fault;
         end
     end
@@ -240,13 +273,20 @@ module sense_ring
         cfg_data.clear_mask[STATUS_PIVOT_FAULT] = clear_pivot_fault;
     end
 
-    // whitening sender
+    // whitening sender, with tags as for the configuration transfer
+    logic [2:0] whiten_tag;
+    logic [2:0] whiten_next_tag;
+
+    assign whiten_next_tag = next_tag(whiten_tag != 3'd0 ? whiten_tag : whiten_taken_sync);
+
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             whiten_req <= 1'b0;
+            whiten_tag <= 3'd0;
         end else if (whiten_write) begin
             whiten_req <= 1'b1;
-        end else if (whiten_req && whiten_ack_sync) begin
+            whiten_tag <= whiten_next_tag;
+        end else if (whiten_req && whiten_taken_sync == whiten_tag) begin
             whiten_req <= 1'b0;
         end
     end
@@ -256,15 +296,17 @@ module sense_ring
             whiten_data.coil_config <= {offset[9], offset[7:6]};
             whiten_data.entry       <= offset[5:0];
             whiten_data.data        <= ring_in_data;
+            whiten_data.tag         <= whiten_next_tag;
         end
     end
 
     // status mirror
+    // the acknowledge restarts high, so a word held across a ring reset is dropped
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
-            status_ack          <= 1'b0;
+            status_ack          <= 1'b1;
             mirror_valid        <= 1'b0;
-            mirror_count        <= 2'd0;
+            mirror_tag          <= 3'd0;
             mirror_length_error <= 1'b0;
             mirror_pivot_fault  <= 1'b0;
             mirror_configured   <= 1'b0;
@@ -272,7 +314,7 @@ module sense_ring
         end else if (status_req_sync && !status_ack) begin
             status_ack          <= 1'b1;
             mirror_valid        <= 1'b1;
-            mirror_count        <= status_data.count;
+            mirror_tag          <= status_data.tag;
             mirror_length_error <= status_data.status[STATUS_LENGTH_ERROR];
             mirror_pivot_fault  <= status_data.status[STATUS_PIVOT_FAULT];
             mirror_configured   <= status_data.status[STATUS_CONFIGURED];

@@ -76,8 +76,8 @@ reason = "core reset, sampled on both assertion and release so that the core ent
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.cfg_ack", "u_regs.status_req", "u_regs.whiten_ack", "u_regs.fetch_request", "u_ring.cfg_req", "u_ring.status_ack", "u_ring.whiten_req"]
-reason = "four-phase handshake requests and acknowledges, and the level configuration request, each through two stages"
+from = ["u_regs.cfg_ack", "u_regs.status_req", "u_regs.whiten_ack", "u_regs.fetch_request", "u_regs.cfg_tag", "u_regs.whiten_tag", "u_ring.cfg_req", "u_ring.status_ack", "u_ring.whiten_req"]
+reason = "four-phase handshake requests and acknowledges, the level configuration request, and the one-hot tags of the transfers that the core took (one synchroniser per bit; a tag read mid-change never equals a third tag), each through two stages"
 
 [[crossing]]
 scheme = "qualified"

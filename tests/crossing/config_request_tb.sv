@@ -75,9 +75,11 @@ module config_request_tb;
   logic              cfg_req;
   config_transfer_t  cfg_data;
   logic              cfg_ack;
+  logic [2:0]        cfg_tag;
   logic              whiten_req;
   whiten_transfer_t  whiten_transfer;
   logic              whiten_ack;
+  logic [2:0]        whiten_tag;
   logic              status_req;
   status_transfer_t  status_data;
   logic              status_ack;
@@ -97,10 +99,13 @@ module config_request_tb;
   // delayed continuous assignment would swallow pulses shorter than the delay
   real  ack_delay   = 0.0;
   real  fetch_delay = 0.0;
-  logic cfg_ack_ring;
-  logic fetch_request_ring;
+  logic       cfg_ack_ring;
+  logic [2:0] cfg_tag_ring;
+  logic       fetch_request_ring;
 
+  // the transfer tag that returns with the acknowledge takes the same delay
   always @(cfg_ack) cfg_ack_ring <= #(ack_delay) cfg_ack;
+  always @(cfg_tag) cfg_tag_ring <= #(ack_delay) cfg_tag;
   always @(fetch_request) fetch_request_ring <= #(fetch_delay) fetch_request;
 
   sense_ring u_ring (
@@ -119,9 +124,11 @@ module config_request_tb;
     .cfg_req        (cfg_req),
     .cfg_data       (cfg_data),
     .cfg_ack        (cfg_ack_ring),
+    .cfg_taken_tag  (cfg_tag_ring),
     .whiten_req     (whiten_req),
     .whiten_data    (whiten_transfer),
     .whiten_ack     (whiten_ack),
+    .whiten_taken_tag (whiten_tag),
     .status_req     (status_req),
     .status_data    (status_data),
     .status_ack     (status_ack),
@@ -134,9 +141,11 @@ module config_request_tb;
     .cfg_req         (cfg_req),
     .cfg_data        (cfg_data),
     .cfg_ack         (cfg_ack),
+    .cfg_tag         (cfg_tag),
     .whiten_req      (whiten_req),
     .whiten_data_in  (whiten_transfer),
     .whiten_ack      (whiten_ack),
+    .whiten_tag      (whiten_tag),
     .status_req      (status_req),
     .status_data     (status_data),
     .status_ack      (status_ack),
