@@ -56,7 +56,7 @@
      logic       status_fresh;
  
      assign cfg_busy     = cfg_req || cfg_ack_sync || cfg_pending;
-@@ -251,10 +251,8 @@
+@@ -253,10 +253,8 @@
      end
  
      // held configuration transfer
@@ -68,7 +68,7 @@
  
      always_ff @(posedge ring_clk) begin
          if (cfg_launch) begin
-@@ -264,7 +262,7 @@
+@@ -266,7 +264,7 @@
              cfg_hold.clear_mask  <= 8'd0;
              cfg_hold.clear_mask[STATUS_LENGTH_ERROR] <= clear_write && ring_in_data[STATUS_LENGTH_ERROR];
              cfg_hold.tag         <= cfg_next_tag;
@@ -77,7 +77,7 @@
          end
      end
  
-@@ -343,6 +341,7 @@
+@@ -351,6 +349,7 @@
          end
          if (is_status) begin
              read_value[STATUS_LENGTH_ERROR] = mirror_length_error;

@@ -137,9 +137,11 @@ module sense_ring
 
     assign cfg_busy     = cfg_req || cfg_ack_sync || cfg_pending;
     assign whiten_busy  = whiten_req || whiten_ack_sync;
-    // a read is fresh once a word carries the tag of the last transfer started, so the
-    // core loaded it after taking that transfer; until the first transfer after a ring
-    // reset has started, no word is fresh
+    // A read is fresh once a word that arrived after the last transfer started carries
+    // that transfer's tag, so the core loaded it after taking the transfer. Each start
+    // empties the mirror, so a word that the mirror held over three transfers can never
+    // match a tag that has come round. No word is fresh before the first transfer after
+    // a ring reset has started.
     assign status_fresh = mirror_valid && cfg_tag != 3'd0 && mirror_tag == cfg_tag;
 
     // acceptance
@@ -301,7 +303,8 @@ module sense_ring
     end
 
     // status mirror
-    // the acknowledge restarts high, so a word held across a ring reset is dropped
+    // the acknowledge restarts high, so a word held across a ring reset is dropped, and
+    // a start of a configuration transfer empties the mirror
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             status_ack          <= 1'b1;
@@ -319,8 +322,13 @@ module sense_ring
             mirror_pivot_fault  <= status_data.status[STATUS_PIVOT_FAULT];
             mirror_configured   <= status_data.status[STATUS_CONFIGURED];
             mirror_busy         <= status_data.status[STATUS_BUSY];
-        end else if (!status_req_sync) begin
-            status_ack <= 1'b0;
+        end else begin
+            if (!status_req_sync) begin
+                status_ack <= 1'b0;
+            end
+            if (cfg_launch) begin
+                mirror_valid <= 1'b0;
+            end
         end
     end
 
