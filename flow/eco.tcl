@@ -56,6 +56,28 @@ proc shift_hold_misses {odb folder margin} {
 
 source $::env(SENSE_FLOW)/delay_cell.tcl
 
+# A delay cell between an output port and its driver. The port keeps its net, and the driver
+# moves to a new one that feeds the cell.
+proc add_port_delay_cell {bterm name} {
+  set block [ord::get_db_block]
+  set net [$bterm getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} { return 0 }
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] $name]
+  set in [odb::dbNet_create $block net_$name]
+  $driver disconnect
+  $driver connect $in
+  [$cell findITerm A] connect $in
+  [$cell findITerm X] connect $net
+  lassign [[$driver getInst] getLocation] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  return 1
+}
+
 proc misses {shift} {
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
@@ -290,15 +312,40 @@ rename routed_design design_is_routed
 # left at 0.15 ns on placement estimates. flow/shift_hold.tcl times the round's start database
 # in shift, with the committed SDC and sign-off's parasitics at all three corners, and each
 # endpoint under the margin gets a delay cell in front of its pin where its func setup slack is
-# over 1.5 ns (the delay of the cell at slow with room to spare).
+# over 1.5 ns (the delay of the cell at slow with room to spare). An output port gets the cell
+# between it and its driver: the closing run of the status mends left 35 m_axis outputs short of
+# hold in shift (worst -0.143 ns) after three rounds that had skipped them.
 set shift_cells 0
 set shift_kept 0
 utl::info FLW 997 "ECO round $round: [llength $shift_short] shift endpoints under $hold_margin ns hold slack"
 foreach entry $shift_short {
   lassign $entry name slack
-  if {[catch {sta::get_port_pin_error pin $name} pin]} continue
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm ne "NULL" && $bterm ne ""} {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      utl::warn FLW 1050 [format "input port %s keeps %.3f ns shift hold slack" $name $slack]
+      incr shift_kept
+      continue
+    }
+    set setup [get_property [get_ports $name] slack_max]
+    if {$setup ne "" && $setup < 1.5} {
+      utl::warn FLW 998 [format "%s keeps %.3f ns shift hold slack, func setup slack %.3f ns" $name $slack $setup]
+      incr shift_kept
+      continue
+    }
+    if {![add_port_delay_cell $bterm eco_shift_${round}_$shift_cells]} {
+      utl::error FLW 1051 "output port $name has no driver"
+    }
+    incr shift_cells
+    continue
+  }
+  if {[catch {sta::get_port_pin_error pin $name} pin]} {
+    utl::error FLW 1052 "shift hold endpoint $name is neither a port nor a pin"
+  }
   set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "" || $iterm eq "NULL"} continue
+  if {$iterm eq "" || $iterm eq "NULL"} {
+    utl::error FLW 1053 "shift hold endpoint $name has no pin in the database"
+  }
   set setup [get_property $pin slack_max]
   if {$setup ne "" && $setup < 1.5} {
     utl::warn FLW 998 [format "%s keeps %.3f ns shift hold slack, func setup slack %.3f ns" $name $slack $setup]
