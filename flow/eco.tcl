@@ -56,16 +56,32 @@ proc shift_hold_misses {odb folder margin} {
 
 source $::env(SENSE_FLOW)/delay_cell.tcl
 
-# A delay cell between an output port and its driver. The port keeps its net, and the driver
-# moves to a new one that feeds the cell.
-proc add_port_delay_cell {bterm name} {
-  set block [ord::get_db_block]
-  set net [$bterm getNet]
-  set driver ""
+# Output ports short of shift hold get a delay cell after their driver. A port buffer that is
+# dont_touch (scan_out) keeps its pins, so the cell goes after the driver of its input instead.
+proc net_driver {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver $iterm }
+    if {[$iterm isOutputSignal]} { return $iterm }
   }
-  if {$driver eq ""} { return 0 }
+  return ""
+}
+
+proc port_driver {bterm} {
+  set driver [net_driver [$bterm getNet]]
+  while {$driver ne "" && [[$driver getInst] isDoNotTouch]} {
+    set input ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} { set input $iterm }
+    }
+    if {$input eq "" || [$input getNet] eq "NULL"} { return "" }
+    set driver [net_driver [$input getNet]]
+  }
+  return $driver
+}
+
+# the driver moves to a new net that feeds the cell, and the cell drives the old net
+proc add_driver_delay_cell {driver name} {
+  set block [ord::get_db_block]
+  set net [$driver getNet]
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] $name]
   set in [odb::dbNet_create $block net_$name]
   $driver disconnect
@@ -75,7 +91,6 @@ proc add_port_delay_cell {bterm name} {
   lassign [[$driver getInst] getLocation] x y
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
-  return 1
 }
 
 proc misses {shift} {
@@ -327,15 +342,16 @@ foreach entry $shift_short {
       incr shift_kept
       continue
     }
-    set setup [get_property [get_ports $name] slack_max]
+    set driver [port_driver $bterm]
+    if {$driver eq ""} { utl::error FLW 1051 "output port $name has no driver" }
+    set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    set setup [get_property [sta::get_port_pin_error pin $driver_name] slack_max]
     if {$setup ne "" && $setup < 1.5} {
-      utl::warn FLW 998 [format "%s keeps %.3f ns shift hold slack, func setup slack %.3f ns" $name $slack $setup]
+      utl::warn FLW 998 [format "%s keeps %.3f ns shift hold slack, func setup slack %.3f ns at %s" $name $slack $setup $driver_name]
       incr shift_kept
       continue
     }
-    if {![add_port_delay_cell $bterm eco_shift_${round}_$shift_cells]} {
-      utl::error FLW 1051 "output port $name has no driver"
-    }
+    add_driver_delay_cell $driver eco_shift_${round}_$shift_cells
     incr shift_cells
     continue
   }
