@@ -389,12 +389,20 @@ foreach iterm [$gate getITerms] {
 if {$mirror_pin eq ""} { utl::error FLW 1008 "[$gate getName] does not read [$mirror getName]" }
 connect $gate $mirror_pin [lindex $gate_inputs 0]
 
-# The STATUS decode is the partner of the length error bit in its AND-OR read gate, and the read
-# acceptance the partner of that gate's output in the gate that chooses between read data and the
-# forwarded slot for bit 0.
+# The STATUS decode is the partner of the length error bit in its AND-OR or NAND read gate. On the
+# base of 374ec16 the read acceptance was the partner of that gate's output in the gate that chooses
+# between read data and the forwarded slot for bit 0. On the base with the transfer tags the read
+# terms of bit 0 meet in an OR first, and bit 0's register takes a21oi(NOT slot data, forward,
+# NOR(read data, forward)), so the select found there is the forward select, the acceptance
+# inverted.
+proc is_and_or {inst} {
+  return [regexp {^sg13g2_(a21oi|a21o|a221oi|a22oi|a22o|a2111oi)_} [[$inst getMaster] getName]]
+}
+
 proc partner {inst pin} {
   set pairs {A1 A2 A2 A1 B1 B2 B2 B1}
-  if {![regexp {^sg13g2_(a21oi|a21o|a221oi|a22oi|a22o|a2111oi)_} [[$inst getMaster] getName]] || ![dict exists $pairs $pin]} {
+  if {[regexp {^sg13g2_n?and2_} [[$inst getMaster] getName]]} { set pairs {A B B A} }
+  if {!([is_and_or $inst] || [regexp {^sg13g2_n?and2_} [[$inst getMaster] getName]]) || ![dict exists $pairs $pin]} {
     utl::error FLW 1009 "[$inst getName] ([[$inst getMaster] getName]) has no AND partner for $pin"
   }
   return [[$inst findITerm [dict get $pairs $pin]] getNet]
@@ -408,7 +416,32 @@ set status_decode [partner [$read_gate getInst] [[$read_gate getMTerm] getName]]
 set read_out [[[$read_gate getInst] findITerm Y] getNet]
 set loads [functional_loads $read_out]
 if {[llength $loads] != 1} { utl::error FLW 1009 "[$read_out getName] has [llength $loads] loads, one wanted" }
-set read_accept [partner [[lindex $loads 0] getInst] [[[lindex $loads 0] getMTerm] getName]]
+set read_value_gate [[lindex $loads 0] getInst]
+if {[is_and_or $read_value_gate]} {
+  set read_accept [partner $read_value_gate [[[lindex $loads 0] getMTerm] getName]]
+  set read_forward ""
+} else {
+  set read_accept ""
+  set select_gate [logic_driver [pin_net [register "u_ring.ring_out_data\[0\]"] D]]
+  if {![regexp {^sg13g2_a21oi_} [[$select_gate getMaster] getName]]} {
+    utl::error FLW 1009 "[$select_gate getName] in front of bit 0 of the read data is no a21oi"
+  }
+  set nor [driver [pin_net $select_gate B1]]
+  if {![regexp {^sg13g2_nor2_} [[$nor getMaster] getName]]} {
+    utl::error FLW 1009 "[$nor getName] on B1 of [$select_gate getName] is no nor2"
+  }
+  set value_out [[$read_value_gate findITerm Y] getNet]
+  set read_forward ""
+  foreach pin {A B} {
+    set net [pin_net $nor $pin]
+    if {$net ne $value_out && ($net eq [pin_net $select_gate A1] || $net eq [pin_net $select_gate A2])} {
+      set read_forward $net
+    }
+  }
+  if {$read_forward eq "" || ([pin_net $nor A] ne $value_out && [pin_net $nor B] ne $value_out)} {
+    utl::error FLW 1009 "[$nor getName] does not take bit 0's read data and a select shared with [$select_gate getName]"
+  }
+}
 
 # the mux goes in at the output of the logic behind bit 1, ahead of its delay cells
 set path [[$read_flop findITerm D] getNet]
@@ -417,25 +450,41 @@ while {[is_buffer [driver $path]]} {
   set entry [[driver $path] findITerm A]
   set path [$entry getNet]
 }
-set prefix [nearest_cluster [centre [list [driver $path] $mirror [driver $status_decode] [driver $read_accept]]] {mux nand inverter}]
-set read_mux [spare $prefix mux]
-set status_nand [spare $prefix nand]
-set status_inverter [spare $prefix inverter]
-set status_read_n [new_net respin_status_read_n]
 set status_read [new_net respin_status_read]
-connect $status_nand A $read_accept
-connect $status_nand B $status_decode
-connect $status_nand Y $status_read_n
-connect $status_inverter A $status_read_n
-connect $status_inverter Y $status_read
+if {$read_accept ne ""} {
+  set prefix [nearest_cluster [centre [list [driver $path] $mirror [driver $status_decode] [driver $read_accept]]] {mux nand inverter}]
+  set read_mux [spare $prefix mux]
+  set status_gate [spare $prefix nand]
+  set status_inverter [spare $prefix inverter]
+  set status_read_n [new_net respin_status_read_n]
+  connect $status_gate A $read_accept
+  connect $status_gate B $status_decode
+  connect $status_gate Y $status_read_n
+  connect $status_inverter A $status_read_n
+  connect $status_inverter Y $status_read
+  set select_name [$read_accept getName]
+} else {
+  # read acceptance AND decode, as NOR(forward, NOT decode)
+  set prefix [nearest_cluster [centre [list [driver $path] $mirror [driver $status_decode] [driver $read_forward]]] {mux nor inverter}]
+  set read_mux [spare $prefix mux]
+  set status_gate [spare $prefix nor]
+  set status_inverter [spare $prefix inverter]
+  set status_decode_n [new_net respin_status_decode_n]
+  connect $status_inverter A $status_decode
+  connect $status_inverter Y $status_decode_n
+  connect $status_gate A $read_forward
+  connect $status_gate B $status_decode_n
+  connect $status_gate Y $status_read
+  set select_name "NOT [$read_forward getName]"
+}
 set status_value [new_net respin_read_status_1]
 connect $read_mux A0 $path
 connect $read_mux A1 $mirror_net
 connect $read_mux S $status_read
 connect $read_mux X $status_value
 connect [$entry getInst] [[$entry getMTerm] getName] $status_value
-utl::info FLW 1020 "STATUS read of bit 1: decode [$status_decode getName], acceptance [$read_accept getName], in front of [[$entry getInst] getName]"
-dict lappend gates pivot_ring [$read_mux getName] [$status_nand getName] [$status_inverter getName]
+utl::info FLW 1020 "STATUS read of bit 1: decode [$status_decode getName], acceptance $select_name, in front of [[$entry getInst] getName]"
+dict lappend gates pivot_ring [$read_mux getName] [$status_gate getName] [$status_inverter getName]
 
 foreach inst $used { $inst setDoNotTouch 1 }
 dict for {change cells} $gates { utl::info FLW 1011 "$change: [llength $cells] spare cells, $cells" }
