@@ -441,6 +441,10 @@ if {[is_and_or $read_value_gate]} {
   if {$read_forward eq "" || ([pin_net $nor A] ne $value_out && [pin_net $nor B] ne $value_out)} {
     utl::error FLW 1009 "[$nor getName] does not take bit 0's read data and a select shared with [$select_gate getName]"
   }
+  # the select's buffer had all 8 loads on the base of ae0dfe4, so a full net is tapped ahead of it
+  while {[load_count $read_forward] >= $max_fanout && [is_buffer [driver $read_forward]]} {
+    set read_forward [pin_net [driver $read_forward] A]
+  }
 }
 
 # the mux goes in at the output of the logic behind bit 1, ahead of its delay cells
