@@ -17,12 +17,17 @@ foreach {corner spef cells macros} $corners {
   }
 }
 read_db $::env(SENSE_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(SENSE_SHIFT_SDC)
-set_propagated_clock [all_clocks]
 foreach {corner spef cells macros} $corners {
   read_spef -corner $corner $::env(SENSE_PARASITICS_DIR)/$spef.spef
 }
+
+# The SDC's reference pin is the register nearest the mean clock arrival, so it is read after the
+# parasitics, as sign-off reads it. Read before them, the pin is chosen on timing without wires:
+# on the base of ae0dfe4 this count ended at 0 while sign-off found 10 ring_out_data endpoints
+# short of hold from ring_in_data in shift (worst -0.082 ns at slow).
+set ::clock_tree_built 1
+read_sdc $::env(SENSE_SHIFT_SDC)
+set_propagated_clock [all_clocks]
 set out [open $::env(SENSE_SHIFT_OUT).new w]
 set count 0
 set worst ""
