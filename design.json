@@ -72,10 +72,7 @@
       "+test=pivot_fault +seed=17",
       "+test=resets_core +seed=18",
       "+test=resets_ring +seed=19",
-      "+test=resets_sweep +seed=20",
-      "+test=reset_core_transfer +seed=21",
-      "+test=reset_ring_clear +seed=22",
-      "+test=reset_core_whiten +seed=23"
+      "+test=resets_sweep +seed=20"
     ]
   },
   "spec": "doc/plan.rst",
