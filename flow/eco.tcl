@@ -109,15 +109,16 @@ proc misses {shift} {
     if {$loads > 8} { incr fanout }
   }
   set far [llength [far_clock_nets]]
+  set antenna [check_antennas]
   set figures {}
   foreach corner {slow fast} {
     lappend figures [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]
   }
-  utl::info FLW 980 [format "setup %.3f ns slow, %.3f ns fast; hold %.3f ns slow, %.3f ns fast; %d slew, %d capacitance, %d fanout misses; %d shift hold misses; %d clock nets with a register over %.3f ns" \
-    {*}[lindex $figures 0] [lindex $figures 2] [lindex $figures 1] [lindex $figures 3] $slew $cap $fanout $shift $far $::clock_sink_slew]
+  utl::info FLW 980 [format "setup %.3f ns slow, %.3f ns fast; hold %.3f ns slow, %.3f ns fast; %d slew, %d capacitance, %d fanout misses; %d shift hold misses; %d clock nets with a register over %.3f ns; %d antenna nets" \
+    {*}[lindex $figures 0] [lindex $figures 2] [lindex $figures 1] [lindex $figures 3] $slew $cap $fanout $shift $far $::clock_sink_slew $antenna]
   set setup [expr {min([lindex $figures 0], [lindex $figures 2])}]
   set hold [expr {min([lindex $figures 1], [lindex $figures 3])}]
-  return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0 || $fanout > 0 || $shift > 0 || $far > 0}]
+  return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0 || $fanout > 0 || $shift > 0 || $far > 0 || $antenna > 0}]
 }
 
 # Register clock pins over this slew at slow stand far from their leaf buffer. The tree stage
@@ -328,8 +329,7 @@ rename routed_design design_is_routed
 # in shift, with the committed SDC and sign-off's parasitics at all three corners, and each
 # endpoint under the margin gets a delay cell in front of its pin where its func setup slack is
 # over 1.5 ns (the delay of the cell at slow with room to spare). An output port gets the cell
-# between it and its driver: the closing run of the status mends left 35 m_axis outputs short of
-# hold in shift (worst -0.143 ns) after three rounds that had skipped them.
+# after its driver, because a port name resolves to no pin.
 set shift_cells 0
 set shift_kept 0
 utl::info FLW 997 "ECO round $round: [llength $shift_short] shift endpoints under $hold_margin ns hold slack"
@@ -412,8 +412,11 @@ proc reroute_changes {old_nets old_insts label} {
 
   set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_$::round.rpt -verbose 1]
   route {*}$drt_args
-  for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
-    repair_antennas
+  # diodes with a margin, since each reroute can move the wire that made the fault: in the closing
+  # run of 38c92ed three passes without a margin left a Metal3 fault at ratio 286 on a net into
+  # an SRAM, which the round's figures did not count
+  for {set pass 0} {$pass < 5 && [check_antennas]} {incr pass} {
+    repair_antennas -ratio_margin 20
     route {*}$drt_args
   }
 }
