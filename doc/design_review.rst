@@ -142,11 +142,14 @@ review of the plan for release 1.1.
      - A status read a few ring cycles after a clear returns the stale sticky
        bit from a snapshot taken before the clear.
      - medium
-     - Each configuration transfer carries a count that returns with the
-       snapshots, and a status read waits until the mirror's count is
-       current.
+     - Each configuration transfer carries a tag that returns with the
+       snapshots, and a status read waits until a word that arrived after
+       the transfer started carries its tag.
      - bench run ``malformed`` (read right after the clear), passed at
-       5a13b4f
+       5a13b4f; core and ring resets swept over transfers and a clear
+       (``reset_core_transfer`` and ``reset_ring_clear`` in the runs
+       ``resets_core`` and ``resets_ring``), passed at 0567670 in both
+       revisions
    * - D1
      - A trim buffer put in front of a leaf buffer in the routed ECO moves
        that buffer's input pin onto a new net, so the trunk net above it is

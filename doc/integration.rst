@@ -490,7 +490,3 @@ Open items
 - Release 1.0.1 (commit 8480016) replaces release 1.0 (commit 374ec16),
   whose insertion, drop and pins are those of its own views and whose ring
   node has the configuration request fault that 1.0.1 mends.
-- A core reset shorter than two ``ring_clk`` cycles during a configuration
-  transfer, and a ring reset while the core's transfer count is 1, can
-  each let a ``STATUS`` read return status from before the reset
-  (``doc/interface.rst``, reset table). Neither is mended in this layout.

@@ -410,8 +410,9 @@ The core sends its status word to the ring side continuously. A read of
 word has arrived that the core captured after it had applied the last
 configuration transfer. A read that follows a clear therefore never returns
 a sticky bit that the clear removed, unless the event recurred, within the
-clock range and the core reset length that :doc:`plan` gives under Clocks,
-resets and modes.
+clock range that :doc:`plan` gives under Clocks, resets and modes. This holds
+for a core reset or a ring reset of any length from its minimum, in any cycle
+of a transfer.
 
 Pivot fault
 ~~~~~~~~~~~
@@ -524,20 +525,20 @@ survive either reset.
        whitening write in progress either completes or is not started.
        After release the core asks the ring side for the committed set,
        keeps ``s_axis_tready`` low until it arrives, then discards input
-       beats until one with ``s_axis_tuser``. A core reset shorter than
-       two ``ring_clk`` cycles during a configuration transfer can let a
-       later ``STATUS`` read return a word from before the reset.
+       beats until one with ``s_axis_tuser``. A configuration transfer or
+       whitening write that is in flight when ``rst_n`` falls ends once the
+       core has taken it, and the core may take it a second time after the
+       release.
    * - ``ring_rst_n`` alone
      - 4 ``ring_clk`` cycles, with ``ring_clk`` running
      - Returns the ring registers to their reset values and drops slots
        (``ring_out_valid`` low). A transfer in flight to the core either
        completes with the data that was held or is not seen by the core.
        After release the reset values are sent to the core as the committed
-       set, and they apply from the next frame start. Status reads are not
-       accepted until a status word arrives whose transfer count equals the
-       ring side's. A word that the core loaded before it took that
-       transfer matches when the core's count was already 1, so such a read
-       can return status from before the ring reset.
+       set, and they apply from the next frame start. A status word whose
+       transfer crosses the reset is dropped, and ``STATUS`` reads are not
+       accepted until a status word follows the transfer of the reset
+       values (see Status).
    * - both
      - the longer of the two
      - both of the above, and the first set that the core receives carries

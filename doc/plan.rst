@@ -467,8 +467,7 @@ The three clocks are asynchronous. A clock mux at the root of the core tree
 and one at the root of the ring tree select ``scan_clk`` when ``test_mode``
 is high. The crossings hold for a ``ring_clk`` period of at least four
 ``clk`` periods and below 32/3 of them, that is 11.25 MHz to 30 MHz with
-``clk`` at 120 MHz, and for core resets of at least two ``ring_clk`` cycles
-(see Crossings). ``test_mode`` runs both domains on ``scan_clk`` at a ratio of one,
+``clk`` at 120 MHz (see Crossings). ``test_mode`` runs both domains on ``scan_clk`` at a ratio of one,
 which is outside this range, so in that mode a ``STATUS`` read soon after a
 core reset can return a word from before it.
 
@@ -510,13 +509,17 @@ two-flop synchronizers on its request and acknowledge:
      - held data
    * - configuration
      - ring to core
-     - committed set, status clear mask, 2-bit transfer count
+     - committed set, status clear mask, transfer tag
    * - whitening write
      - ring to core
-     - configuration, entry, data
+     - configuration, entry, data, transfer tag
    * - status snapshot
      - core to ring
-     - status word, 2-bit transfer count last applied
+     - status word, tag of the last configuration transfer taken
+   * - tags taken
+     - core to ring
+     - none, the tags of the last configuration transfer and whitening
+       write that the core took, one synchronizer on each bit
    * - configuration request
      - core to ring
      - level, high from core reset until a configuration arrives
@@ -539,33 +542,39 @@ mid-transfer never changes data that the receiver may be capturing. A sender
 that leaves reset waits for the acknowledge to fall before it raises a new
 request.
 
-Every configuration transfer increments the ring side's transfer count. The
-core copies the count from each transfer, and each status snapshot carries
-it back. A status read is answered only when the mirror's count equals the
-ring side's, so it never returns a word captured before the last clear.
+A configuration transfer or whitening write ends when the core returns its
+tag, not on the acknowledge. The acknowledge only tells the ring side when it
+may start the next transfer. A core reset clears the core's acknowledge and
+tags, so while the request is still high the core takes the same transfer
+again after the release and acknowledges it a second time. That acknowledge
+carries the old tag and never ends the next transfer, and where the ring side
+missed a short first acknowledge, the second one ends the transfer.
 
-The count has two bits, so this holds only while fewer than four transfers
-can start in the time that the mirror holds an old word, which is longest
-after a core reset. The mirror then keeps its last word until the first new
-snapshot arrives, 32 ``clk`` cycles (the snapshot sender's hold-off) plus at
-most three ``ring_clk`` cycles after the core leaves reset. That word can
-already lack two transfers, one that the core took before the reset and one
-that the reset held up. The third starts more than 5 ``clk`` cycles plus
-4 ``ring_clk`` cycles after the release, and with a ``ring_clk`` period above
-three ``clk`` periods each transfer takes 6 ``ring_clk`` cycles from its start
-to the next, so the fourth starts after the new snapshot when 7 ``ring_clk``
-periods are at least 27 ``clk`` periods. The hold-off must in turn outlast the
-three ``ring_clk`` cycles in which the ring side can still take a snapshot
-that the core requested before the reset. These two conditions give the range
-under Clocks, resets and modes.
+The tags are one-hot and follow 001, 010 and 100. The core resets its tags
+to 000, which is never sent. A tag that changes from one value to another
+and is sampled bit by bit reads as the old value, the new one, 000 or a value
+with two bits set, so a match always means that the core took the transfer.
+After a ring reset the first transfer takes the tag that follows the core's
+last one. That tag has passed its synchronizer by then, because the sender
+first waits for the acknowledge's synchronizer, which restarts high.
 
-Both assume that ``rst_n`` stays low for at least two ``ring_clk`` cycles. A
-shorter core reset can end while the ring side still holds the request of a
-transfer that the core acknowledged just before the reset. The core then
-takes that transfer a second time, and the ring side takes the second
-acknowledge for the next transfer that it starts. While writes keep arriving,
-each transfer then lasts two ``ring_clk`` cycles, and the count can come round
-within the hold-off at any clock ratio.
+Each status snapshot carries the core's configuration tag. A status read is
+answered only when a word that arrived after the last configuration transfer
+started carries that transfer's tag, so the read never returns a word
+captured before the last clear. Each start of a configuration transfer
+empties the mirror, so a word held over three transfers, as after a core
+reset, never meets its tag again. After a ring reset the mirror's acknowledge
+and the request's synchronizer restart high, so a word whose request crosses
+the reset is dropped, and no read is answered before the reset values'
+transfer has started.
+
+After a core reset the snapshot sender waits 32 ``clk`` cycles before it
+loads a new word, because the ring side can still take a snapshot that the
+core requested before the reset for up to three ``ring_clk`` cycles, and the
+hold register must not change meanwhile. This sets the upper end of the
+clock range. The lower end keeps each ``ring_clk`` cycle at least four
+``clk`` cycles long, so the core sees every low phase of a request, which
+lasts at least one ``ring_clk`` cycle, through its synchronizer.
 
 Floorplan
 ---------

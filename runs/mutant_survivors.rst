@@ -1,6 +1,45 @@
 Mutant survivors of the function checks
 =======================================
 
+With the transfer tags (RTL of 6320737, bench of 0567670) the mutant check
+passes with 26 of 30 mutants caught over all modules and 19 of 20 in control
+logic (two more control mutants were proved equivalent), from
+``signoff run signoff/sense.toml --only coverage,mutants -j 4`` on 27
+December: lines 99.51%, branches 99.21%. Five mutants survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - status
+   * - 2, 9, 19 (all), 92 (control)
+     - the survivors 2, 9, 18 and 91 of the table below, renumbered by the
+       RTL change
+     - as below
+   * - 13 (all)
+     - ``next_tag`` gives 101 instead of 100 after 010, in the whitening
+       sender only (``sense_pkg.sv:46``)
+     - The whitening tags run 001, 010, 101 and stay distinct and non-zero,
+       and the ring side and the core only store and compare them, so the
+       handshake takes the same steps after either reset. Only the one-hot
+       property is lost, which matters when the bits of a changing tag are
+       sampled in different cycles. A zero-delay simulation samples every
+       bit on one edge, so no bench run can show it; a synchronizer model
+       that skews the bits would be needed, and none was written.
+
+Two survivors of the first run with the tags are now caught. Survivor 91 of
+that run (bit 1 of ``u_ring.whiten_tag`` inverted, so the tag leaves ring
+reset at 010 and the first whitening write after a ring reset takes 100
+whatever the core returned last) fails ``reset_core_whiten``, whose first
+cases hold a frame of the factor open across a ring reset after 1, 2 and 3
+whitening writes: the write after the release ends while its factor is in
+use. Survivor 97 below (``mix_valid`` of lane 1 without a reset) is caught
+by the core reset sweeps.
+
+The table below is the record of release 1.0.1's RTL (bench of 503827c).
+
+
 The mutant check passes its bars with 27 of 30 mutants caught over all
 modules and 18 of 20 in control logic (one more control mutant, number 104,
 was proved equivalent and replaced). Five mutants survive. Each of them was
