@@ -534,6 +534,14 @@ for {set attempt 1} {1} {incr attempt} {
 set violations [drt::detailed_route_num_drvs]
 utl::info FLW 1015 "$violations router violations after detailed route"
 if {$violations > 0} { utl::warn FLW 1018 "the router left $violations violations, listed in 6_0_respin_drc.rpt" }
+# A rerouted net can break an antenna rule, and a metal-only change can add no diode, so the
+# fault is mended by layer jumpers: on the base of 9d30338 the respin's wire to
+# u_output.round_sticky[5] broke the rule at the SCD pin of u_output.m_axis_tuser.
+for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
+  repair_antennas -jumper_only
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_respin_drc.rpt -verbose 1
+  utl::info FLW 1021 "antenna pass [expr {$pass + 1}]: [drt::detailed_route_num_drvs] router violations"
+}
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_respin_antennas.log
 global_connect
 check_placement -verbose
