@@ -534,13 +534,56 @@ for {set attempt 1} {1} {incr attempt} {
 set violations [drt::detailed_route_num_drvs]
 utl::info FLW 1015 "$violations router violations after detailed route"
 if {$violations > 0} { utl::warn FLW 1018 "the router left $violations violations, listed in 6_0_respin_drc.rpt" }
-# A rerouted net can break an antenna rule, and a metal-only change can add no diode, so the
-# fault is mended by layer jumpers: on the base of 9d30338 the respin's wire to
-# u_output.round_sticky[5] broke the rule at the SCD pin of u_output.m_axis_tuser.
-for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
-  repair_antennas -jumper_only
+# A rerouted net can break an antenna rule, and a metal-only change can add no diode. A net with a
+# fault gives the spare loads that the respin put on it to a spare buffer beside its driver, so
+# the long wire hangs on the buffer's output: on the base of 9d30338 the wire from
+# u_output.round_sticky[5] to its spare nor broke the rule at the SCD pin of
+# u_output.m_axis_tuser, and layer jumpers (repair_antennas -jumper_only) found no room.
+set split {}
+set faulty {}
+if {[check_antennas -report_file $::env(REPORTS_DIR)/6_0_respin_antennas_routed.log]} {
+  set fid [open $::env(REPORTS_DIR)/6_0_respin_antennas_routed.log]
+  foreach line [split [read $fid] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> name]} { lappend faulty $name }
+  }
+  close $fid
+}
+foreach name $faulty {
+  if {![dict exists $touched $name]} { utl::warn FLW 1024 "$name breaks an antenna rule and was not touched by the respin" }
+}
+foreach {name net} $touched {
+  if {[lsearch -exact $faulty $name] < 0} continue
+  set driver ""
+  set spare_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    if {[$iterm isInputSignal] && [lsearch -exact $used [$iterm getInst]] >= 0} { lappend spare_loads $iterm }
+  }
+  if {$driver eq "" || ![llength $spare_loads]} {
+    utl::warn FLW 1021 "$name breaks an antenna rule and has no spare load to move"
+    continue
+  }
+  lappend split $name $net $driver $spare_loads
+}
+if {[llength $split]} {
+  global_route -start_incremental
+  foreach {name net driver spare_loads} $split {
+    set prefix [nearest_cluster [location $driver] {buffer}]
+    set buffer [spare $prefix buffer]
+    set far [new_net respin_antenna_[llength $used]]
+    connect $buffer A $net
+    connect $buffer X $far
+    foreach iterm $spare_loads { connect [$iterm getInst] [[$iterm getMTerm] getName] $far }
+    $buffer setDoNotTouch 1
+    foreach wired [list $net $far] {
+      if {[$wired getWire] ne "NULL"} { odb::dbWire_destroy [$wired getWire] }
+    }
+    utl::info FLW 1022 "[$buffer getName] drives the spare loads of $name, [expr {[distance [location $driver] [location $buffer]] / double($dbu)}] um from its driver"
+    dict lappend gates antenna [$buffer getName]
+  }
+  global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/6_0_respin_drc.rpt -verbose 1
-  utl::info FLW 1021 "antenna pass [expr {$pass + 1}]: [drt::detailed_route_num_drvs] router violations"
+  utl::info FLW 1023 "[drt::detailed_route_num_drvs] router violations after the antenna split"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_respin_antennas.log
 global_connect
