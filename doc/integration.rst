@@ -5,9 +5,11 @@ The ``sense`` block is a flat IHP SG13G2 hard macro with 14 SRAMs inside. It
 is delivered in two revisions from one layout, and both have the same
 outline, pins and supply grid. The chip sees the block through the views
 that ``make handoff`` writes (see Hand-off views). Figures below that come
-from a layout name the run that measured them: mostly the closing run of 27
-December, whose sign-off figures and GDS the release run of 1.0.1 (commit
-8480016) repeated exactly.
+from a layout name the run that measured them: mostly the closing run of the
+layout with the transfer tags (27 December, flow of commit 9d30338,
+``runs/closure.rst``). That layout has not been released; release 1.0.1
+(commit 8480016) is the last release, and its views differ (see Open
+items).
 
 Outline and layers
 ------------------
@@ -60,16 +62,16 @@ corner along the edge.
    * - west
      - ``s_axis_*`` (68 pins)
      - Metal3
-     - y = 491.82 to 784.14
+     - y = 498.54 to 776.58
    * - east
      - ``m_axis_*`` (36 pins)
      - Metal3
-     - y = 212.94 to 253.26
+     - y = 212.94 to 259.14
 
 Within each edge the pin placer orders the pins by the cells that they
 drive or that drive them, not by name or bit, so the order and the west and
-east spans changed with the netlist after release 1.0 (the spans above are
-the pin centres in the LEF of the closing run of 27 December). The LEF gives every pin's
+east spans change with the netlist (the spans above are the pin centres in
+the committed LEF of the layout with the transfer tags). The LEF gives every pin's
 position, and the chip's routes must be taken from it. The respin changes
 no pin.
 
@@ -102,8 +104,8 @@ crossings as ideal sources (``signoff/sense_feeds.toml``, written by
 points again and the IR check must be run again.
 
 The block's drop therefore counts only from the crossings into the block.
-In the closing run of 27 December (base built at commit 7efb561) it was
-0.103% of the supply on ``VSS`` (1.23 mV) and 0.063% on ``VDD`` at 79.7 mW
+In the closing run of the layout with the transfer tags it was 0.077% of
+the supply on ``VSS`` (0.92 mV) and 0.082% on ``VDD`` (0.98 mV) at 79.7 mW
 on the sustained workload, against the specification's 3% for each rail.
 The drop of the chip's grid up to the crossings adds to it, so if the chip
 holds the same 3% at the cells, its share up to the crossings is 3% less the
@@ -143,8 +145,9 @@ Insertion is the clock arrival at the block's registers, SRAMs left out,
 with extracted parasitics and no source latency. The Liberty views carry it
 in every arc, and the chip's tree must drive each clock pin early by the
 mean below to balance the block against its own registers. The figures were
-measured by ``make handoff`` on the base in the closing run of 27 December
-(commit 7efb561, ``handoff/base/*.log``).
+measured by ``make handoff`` on the base of the layout with the transfer
+tags, in its closing run of 27 December (flow of commit 9d30338,
+``handoff/base/*.log``).
 
 .. list-table::
    :header-rows: 1
@@ -158,67 +161,67 @@ measured by ``make handoff`` on the base in the closing run of 27 December
      - most (ns)
    * - ``clk``
      - ``func``
-     - 6,163
+     - 6,171
      - slow
-     - 2.095
-     - 2.333
-     - 2.766
+     - 2.309
+     - 2.460
+     - 3.015
    * - ``clk``
      - ``func``
-     - 6,163
+     - 6,171
      - typ
-     - 1.363
-     - 1.510
-     - 1.814
+     - 1.492
+     - 1.580
+     - 2.007
    * - ``clk``
      - ``func``
-     - 6,163
+     - 6,171
      - fast
-     - 0.942
-     - 1.045
-     - 1.264
+     - 1.023
+     - 1.086
+     - 1.424
    * - ``ring_clk``
      - ``func``
-     - 325
+     - 346
      - slow
-     - 1.125
-     - 1.205
-     - 1.273
+     - 1.135
+     - 1.208
+     - 1.272
    * - ``ring_clk``
      - ``func``
-     - 325
+     - 346
      - typ
-     - 0.719
-     - 0.777
-     - 0.831
+     - 0.729
+     - 0.778
+     - 0.830
    * - ``ring_clk``
      - ``func``
-     - 325
+     - 346
      - fast
-     - 0.481
+     - 0.492
      - 0.532
-     - 0.572
+     - 0.569
    * - ``scan_clk``
      - ``shift``
-     - 6,488
+     - 6,517
      - slow
-     - 3.040
-     - 3.298
-     - 3.738
+     - 3.360
+     - 3.525
+     - 4.065
    * - ``scan_clk``
      - ``shift``
-     - 6,488
+     - 6,517
      - typ
-     - 1.902
-     - 2.060
-     - 2.353
+     - 2.099
+     - 2.194
+     - 2.614
    * - ``scan_clk``
      - ``shift``
-     - 6,488
+     - 6,517
      - fast
-     - 1.256
-     - 1.366
-     - 1.578
+     - 1.382
+     - 1.450
+     - 1.784
 
 The ring tree is delayed in ``shift`` only (a buffer chain on the ring
 mux's ``scan_clk`` input), so that there its registers are clocked with the
@@ -334,10 +337,10 @@ low every ``scan_out`` reads low.
 
    * - chain
      - registers in revision A
-   * - 0 to 6 (``scan_in[6:0]`` to ``scan_out[6:0]``)
-     - 811 each
-   * - 7 (``scan_in[7]`` to ``scan_out[7]``)
-     - 810
+   * - 0 to 2 (``scan_in[2:0]`` to ``scan_out[2:0]``)
+     - 815 each
+   * - 3 to 7 (``scan_in[7:3]`` to ``scan_out[7:3]``)
+     - 814 each
 
 In revision B the pivot-fault flop, a spare scan flop, joins the chain link
 between two core registers that passes nearest to it. In the respin of the
@@ -373,9 +376,9 @@ properties and the metal stack from its stream map, XORs the two GDS files
 on every layer, and prints the shapes of the difference for each. It fails
 on any difference outside the metal stack. With ``make check-xor BAD=1`` it
 compares against a copy of the respin with one logic cell moved by a site,
-and fails. On revision B of the release run of 1.0.1 (commit 8480016) it
-passed, with differences only on the layers below (``handoff/xor.txt``,
-``runs/respin.rst``); the closing run of 27 December gave the same counts.
+and fails. On revision B of the layout with the transfer tags (closing run,
+respin at d67227a) it passed, with differences only on the layers below
+(``handoff/xor.txt``, ``runs/respin.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -384,32 +387,32 @@ passed, with differences only on the layers below (``handoff/xor.txt``,
      - shapes
      - area (um2)
    * - Metal1
-     - 122
-     - 1.5
+     - 120
+     - 1.4
    * - Via1
-     - 204
-     - 7.1
+     - 245
+     - 8.4
    * - Metal2
-     - 398
-     - 490.4
+     - 571
+     - 605.7
    * - Via2
-     - 394
-     - 14.2
+     - 556
+     - 20.1
    * - Metal3
-     - 213
-     - 996.4
+     - 280
+     - 1164.8
    * - Via3
-     - 72
+     - 73
      - 2.6
    * - Metal4
-     - 41
-     - 413.0
+     - 43
+     - 312.9
    * - Via4
-     - 14
-     - 0.5
+     - 16
+     - 0.6
    * - Metal5
-     - 6
-     - 127.0
+     - 7
+     - 168.0
 
 Hand-off views
 --------------
@@ -487,6 +490,9 @@ with brackets and ``$`` unescaped is not known.
 Open items
 ----------
 
-- Release 1.0.1 (commit 8480016) replaces release 1.0 (commit 374ec16),
-  whose insertion, drop and pins are those of its own views and whose ring
-  node has the configuration request fault that 1.0.1 mends.
+- The layout with the transfer tags, which these notes describe, has not
+  been released. Release 1.0.1 (commit 8480016) is the last release. Its
+  insertion, drop and pins are those of its own views, and its ring node
+  has the two status faults that the current layout mends. Release 1.0.1
+  replaced release 1.0 (commit 374ec16), which also has the configuration
+  request fault.

@@ -432,3 +432,12 @@ or, for the ECO, the flow's STA on sign-off's extraction.
      - 0 router violations; DRC passes; GDS identical to the closing run's
      - 63,133 after the tree
      - 1,029,770 final (sign-off)
+   * - closing run of the layout with the transfer tags, a clean clone from 6320737, ECO again at 24cd028, ae0dfe4, 38c92ed and 9d30338 (14 threads, ``runs/closure.rst``)
+     - 6_final; base SIGNOFF PASS at 0bdfcdb; revision B made at d67227a
+     - +0.040 (ECO, sign-off's extraction, slow)
+     - 0
+     - +0.041 (ECO, fast)
+     - 0
+     - 0 router violations; DRC passes
+     - 63,127 after the tree
+     - 1,027,767 final (sign-off)
