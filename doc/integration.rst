@@ -344,7 +344,7 @@ low every ``scan_out`` reads low.
 
 In revision B the pivot-fault flop, a spare scan flop, joins the chain link
 between two core registers that passes nearest to it. In the respin of the
-same build that was chain 3, which then has 812 registers. The lengths come
+same build that was chain 2, which then has 816 registers. The lengths come
 from the build that gave the insertion above.
 
 Revisions

@@ -8,10 +8,93 @@ synthesizes the copy as the reference of the equivalence check, and runs
 ``flow/respin.tcl`` on the base's final database as the fill stage of the
 flow variant ``respin``, followed by the stock report and GDS steps.
 
-Revision B of the current layout
---------------------------------
+Revision B of the layout with the transfer tags
+-----------------------------------------------
 
-The current base is the layout built again from the RTL with the
+The base is the layout built again from the RTL with the transfer tags
+(``runs/closure.rst``, Layout with the transfer tags). Revision B on it was
+made in the clean clone of that closing run (``/work/closing7``, 27
+December), on the base's routed and final databases, at commit d67227a:
+``make respin handoff check-xor BUILD=build/route NUM_CORES=6`` (22:16 to
+22:36) and ``make views-respin``, whose views are committed in
+25b1342. The patch (``eco/revision_b.patch``) makes the same changes as
+release 1.0.1's, with new context. On this netlist ``flow/respin.tcl``
+needed three changes before it ran through (``runs/closure.rst``): the read
+acceptance of bit 0 is found on a base whose read terms meet in an OR
+(f580c69), the select is tapped ahead of a buffer with 8 loads (2a35a5f),
+and a net that breaks an antenna rule after the reroute gives its spare
+loads to a spare buffer beside its driver (d67227a).
+
+.. code-block:: text
+
+   [INFO FLW-1010] spare_135_flop_0 joins the chain between u_gather.ctx_tag\[29\]$_DFF_P_ and u_loader.half_tag\[0\]\[13\]$_DFF_P_, 33.0 um from the one to the other through it, clock leaf clknet_leaf_300_core_clk_regs
+   [INFO FLW-1020] STATUS read of bit 1: decode _40102_, acceptance NOT net26721, in front of u_ring.ring_out_data\[1\]$_DFF_P_
+   [INFO FLW-1012] 21 spare cells used, 78 nets touched
+   [INFO FLW-1015] 0 router violations after detailed route
+   [INFO ANT-0002] Found 1 net violations.
+   [INFO FLW-1022] spare_36_buffer drives the spare loads of u_output.round_sticky\[5\], 87.72 um from its driver
+   [INFO FLW-1023] 0 router violations after the antenna split
+   [INFO ANT-0002] Found 0 net violations.
+
+The rounding change takes a NOR and a mux in each of spare_1, spare_16 to
+spare_19 and spare_35 to spare_37 (16 gates) and spare_36_buffer for the
+antenna (17 in all); the pivot-fault bit takes spare_135_flop_0 and
+spare_135_mux (2) on the core side, and spare_150_mux, spare_150_nor and
+spare_150_inverter (3) on the ring side, where the status read is
+NOR(forward, NOT decode). 22 spare cells in all.
+
+``handoff/xor.txt`` of the same build, and ``make check-xor BAD=1`` on the
+same two files afterwards, which must fail:
+
+.. code-block:: text
+
+   XOR PASS: no layer outside the metal stack differs; metal and via layers changed: Metal1.drawing 120, Metal2.drawing 571, Via1.drawing 245, Via2.drawing 556, Metal3.drawing 280, Via3.drawing 73, Metal4.drawing 43, Via4.drawing 16, Metal5.drawing 7
+   XOR FAIL: 4 layers outside the metal stack differ (Activ.drawing 6, GatPoly.drawing 7, Cont.drawing 46, pSD.drawing 1)
+
+Sign-off at 25b1342 in the same clone, ``signoff run
+signoff/sense_respin.toml --out build/signoff_respin -j 6 --record``
+(22:36 to 23:15), with the base's final database of the same build as
+``[frozen] start`` and the views of 25b1342 compared by ``rebuilt``:
+
+.. code-block:: text
+
+   SIGNOFF PASS sense_respin: 31 passed; not applicable: levels, faults, record
+   figures: bench_group_cycles=80 synth_cells=48751 die_area_um2=4.0661e+06 core_area_um2=3.9747e+06 cell_area_um2=1.0278e+06 wire_length_um=3.8975e+06 power_mw=79.713 period_ns=8.333 setup_slack_ns=0.039707 hold_slack_ns=0.031769 timed_endpoints=28962 exceptions=10 excepted_endpoints=290 max_delays_ns=8.333
+   PASS  rebuilt      7 of 7 items passed, 0 s
+   PASS  antenna      1 of 1 items passed, 80 s
+   PASS  frozen       12 of 12 items passed, 158 s
+   PASS  equiv        6 of 6 items passed, 653 s
+   PASS  ir           2 of 2 items passed, 1574 s
+   PASS  drc          3 of 3 items passed, 2080 s
+   PASS  goals        5 of 5 items passed, 0 s
+
+``frozen`` found 0 changes in each of its twelve items, and the goals
+``cells_added``, ``cells_moved`` and ``cells_removed`` read 0. Setup at slow
+(+0.0397 ns) and the worst hold (+0.0318 ns, shift, fast) are within 0.4 ps
+of the base's (+0.0398, +0.0321 ns); power 79.71 mW against the base's
+79.70; IR drop 0.077% on ``VSS`` and 0.082% on ``VDD``; clock slew 69.5 ps
+at typ; port skew on ``clk`` at slow 0.134 ns. ``synth_cells`` (48,751)
+counts the synthesis of the patched RTL, the reference of ``equiv``. The
+run wrote revision B's rows of ``runs/signoff.csv``. The same five mutants
+survive as on the base.
+
+Own checks on revision B and its hand-off SDC check in the same shell:
+
+.. code-block:: text
+
+   chain 2: 816 registers, 256 bits compared, pass
+   SCAN SHIFT PASS: 8 chains, 1072 shift cycles
+   XCHECK PASS: 8 control outputs known on every edge for 300 ring_clk cycles after reset
+   MEASURE LAYOUT PASS: every item
+   HANDOFF SDC PASS: 24 port slacks within 0.05 ns of sign-off's
+
+The largest port-slack difference was 0.5 ps (shift, slow and typ, output
+setup at ``scan_out[1]``).
+
+Revision B of release 1.0.1
+---------------------------
+
+The base of release 1.0.1 is the layout built again from the RTL with the
 configuration request fix (``runs/closure.rst``, Layout after the
 configuration request fix). Revision B on it was made in the clean clone of
 that closing run (``/work/closing6``, 27 December), on the base's routed and
@@ -93,7 +176,7 @@ Own checks on revision B and its hand-off SDC check in the same shell:
 The largest port-slack difference was 0.4 ps (shift, typ, output setup).
 
 In the release run of 1.0.1 (``make signoff RECORD=1`` on a clean clone of
-8480016, ``runs/closure.rst``, Release run of the current layout) revision
+8480016, ``runs/closure.rst``, Release run of 1.0.1) revision
 B was built again on the freshly built base with the same tool lines and
 counts, its GDS has no layer that differs from the one above, and its
 sign-off repeated these figures (SIGNOFF PASS, 31 passed, ``frozen`` 12 of

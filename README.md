@@ -13,13 +13,12 @@ OpenROAD-flow-scripts at 120 MHz.
 
 ![routed layout](doc/layout.png)
 
-The picture is the final GDS of the base in the closing run of 27 December
-(commit 7efb561, `make picture`; `runs/closure.rst`, Layout after the
-configuration request fix); the release run of 1.0.1 built a GDS with no
-layer that differs from it. It shows the sensitivity banks along the north
-and south edges, the whitening and reorder macros at their east ends, and
-the four aliased banks in one column in the west, each pin edge facing one
-of its two channels.
+The picture is the final GDS of the base in the closing run of the layout
+with the transfer tags (27 December, flow of commit 9d30338, `make picture`;
+`runs/closure.rst`, Layout with the transfer tags). It shows the
+sensitivity banks along the north and south edges, the whitening and
+reorder macros at their east ends, and the four aliased banks in one column
+in the west, each pin edge facing one of its two channels.
 
 ![placement by unit](doc/placement.png)
 
@@ -30,74 +29,75 @@ pictures`, arrivals on sign-off's slow extraction). The placement shows the
 solver in the south half east of the aliased banks, the two MAC lanes north
 of it reaching the whitening memory, the loader in the channel between
 aliased banks 1 and 3, and the 165 spare clusters spread over the core. The
-tree picture gives each tree cell's clock arrival at slow, from 0.66 ns at
-the mux to 3.063 ns at the latest register, with the 157 delay buffers of
-the early leaves and the SRAM taps.
+tree picture gives each tree cell's clock arrival at slow, from 0.62 ns at
+the mux to 3.258 ns at the latest register, with the 906 delay buffers of
+the early leaves and the SRAM taps. The latest registers are those west of
+aliased bank 0, on long leaf wires.
 
 ## Release
 
-**Release 1.0.1 is commit 8480016.** It is release 1.0's flow with the
-configuration request fix in the RTL. The release run, `make signoff
-RECORD=1` on a clean clone of that commit with an empty `HOME` and the
-locked limits beside it (27 December, 14:08 to 16:20), built both revisions
-from the sources and signed both off, the own checks passed, and `signoff
-run --release` on that build gave SIGNOFF PASS for both (`runs/closure.rst`,
-Release run of the current layout; `runs/respin.rst`, Revision B of the
-current layout):
+**Release 1.0.1 is commit 8480016**, and it is the last release. The
+current layout, built again from the RTL with the transfer tags (below), is
+signed off in both revisions but has not been released: no release run, a
+clean `make signoff RECORD=1` of one commit followed by `signoff run
+--release`, has been made of it.
+
+The current layout mends two faults of the status and configuration
+crossings that 1.0 and 1.0.1 have. A core reset of legal length that fell
+within a few `clk` cycles after the core took a configuration transfer could
+let the ring side end its next transfer on a second acknowledge of the
+first, so that a later `STATUS` read returned a word from before the reset.
+A ring reset while the core's transfer count was 1 could let a status word
+from before the reset count as fresh. Each transfer now carries a one-hot
+tag that the core returns, the ring side ends a transfer only on its own
+tag, the status mirror is emptied whenever a configuration transfer starts,
+and a status word whose handshake crosses a ring reset is dropped
+(`doc/plan.rst`, Crossings; commits bdd8b27 and 6320737). The whitening
+handshake takes the same tags. The bench runs `resets_core` and
+`resets_ring` sweep both resets over the transfers and fail on 1.0.1's RTL.
+
+The current layout was built in its closing run (`runs/closure.rst`,
+Layout with the transfer tags): a clean clone of 6320737 with the flow on
+14 threads, an empty `HOME` and the locked limits beside it, from 18:37 on
+27 December. Faults of the ECO and of revision B met on the way were fixed,
+committed and checked out in the same clone before the stage that uses
+them ran again: the ECO's shift hold timing reads the SDC after sign-off's
+parasitics (38c92ed), counts antenna faults as a miss and repairs them with
+a margin (9d30338), and can mend an output port (24cd028, ae0dfe4);
+revision B finds the read acceptance on this netlist (f580c69, 2a35a5f) and
+moves a faulty net's spare loads to a spare buffer (d67227a). No full `make
+signoff` has run at one commit of this layout.
 
 | revision | what it is | sign-off | own checks |
 |---|---|---|---|
-| A, the base | the RTL of a3bc360, the flow's build to GDS | **SIGNOFF PASS**, 30 checks passed, the committed views compared by `rebuilt`; with the release bars 31 passed (`record` 16 of 16); frozen, levels and faults not applicable | scan shift through all 8 chains, four-state reset check, layout measures, hand-off SDC check (24 port slacks within 0.05 ns of sign-off's): pass |
-| B, the metal-only respin | the base's database with the patch in `eco/` put in by 21 spare cells, no cell added, moved or removed | **SIGNOFF PASS**, 31 checks passed, `frozen` 12 of 12, goals of no cell added, moved or removed met, the committed views compared by `rebuilt`; with the release bars 32 passed (`record` 16 of 16); levels and faults not applicable | scan shift through all 8 chains (one of 812 registers), four-state reset check, layout measures, hand-off SDC check, layer XOR through Cont: pass |
+| A, the base | the RTL of 6320737, the flow of 9d30338 | **SIGNOFF PASS** at 0bdfcdb, 30 checks passed, the committed views compared by `rebuilt`; frozen, levels, faults and record not applicable | scan shift through all 8 chains (1071 cycles), four-state reset check, layout measures, hand-off SDC check (24 port slacks within 0.05 ns of sign-off's): pass |
+| B, the metal-only respin | the base's database with the patch in `eco/` put in by 22 spare cells at d67227a, no cell added, moved or removed | **SIGNOFF PASS** at 25b1342, 31 checks passed, `frozen` 12 of 12, goals of no cell added, moved or removed met, the committed views compared by `rebuilt`; levels, faults and record not applicable | scan shift through all 8 chains (chain 2 with the pivot-fault flop, 816 registers; 1072 cycles), four-state reset check, layout measures, hand-off SDC check, layer XOR through Cont: pass |
 
-The release run repeated the closing run of the same day figure for figure:
-its routed database after the ECO is byte-identical to the closing run's,
-and neither revision's GDS has a layer that differs from the closing run's.
-Release 1.0.1 rebuilds with `git checkout 8480016` and `make signoff
-RECORD=1` on a clean clone (about 2 h 15 min on this machine's 15 cores).
-After it, 2282c57 changed only when revision B's steps and the hand-off
-files run again (on content, not dates); their commands and inputs are
-unchanged, and no full `make signoff` has run at that commit. In the
-release run's build, `make respin handoff check-xor` at b5c5f17 (the
-first run under these rules, so every step ran again) made a revision B
-GDS with no layer that differs from the release's, the same LEF and
-Liberty views, and hand-off SDCs that differ only in the commit line of
-their header (`runs/respin.rst`).
-
-The fix: the ring side now starts a configuration transfer on the level of
-the core's request, not on its rising edge, so that a request and an
-acknowledge that change on one core edge may pass their synchronizers a ring
-cycle apart without the set being lost after two quick core resets (`make
-check-crossing`, `runs/crossing.rst`). The layout was built again from the
-RTL with release 1.0's flow, which needed four changes, each committed
-before the stage that uses it ran again in the closing run's clean clone:
-revision B's ring-side gates are found by function rather than by the
-structure of 1.0's netlist (ce6f3d9), the ECO buffers register clock nets
-whose registers see more than 0.130 ns of slew at slow (9092bbc, after
-sign-off's clock slew failed with 17 `u_loader.fifo_entry` clock pins at up
-to 165 ps at typ), the ECO runs up to three rounds (7efb561), and revision
-B's status flop joins a clock leaf that already clocks design registers
-(aef2315). The closing run's records are in `runs/closure.rst` (Layout after
-the configuration request fix). The scripts of release 1.0's ECO and
-revision B, which this layout no longer runs, are kept in `archive/` and run
-at 374ec16.
-
-**Release 1.0 is commit 374ec16.** Its release run, `make signoff RECORD=1`
-on a clean clone of that commit, signed off both revisions (base 30 checks
-passed, revision B 31, the committed views compared), the own checks passed,
+**Release 1.0.1** is release 1.0's flow with the configuration request fix
+in the RTL. Its release run, `make signoff RECORD=1` on a clean clone of
+that commit with an empty `HOME` (27 December, 14:08 to 16:20), signed both
+revisions off (base 30 checks passed, revision B 31), the own checks passed,
 and `signoff run --release` on that build gave SIGNOFF PASS for both
-(`runs/closure.rst`, Release run). It has the configuration request fault
-that 1.0.1 mends. Release 1.0 stays buildable: `git checkout 374ec16` and
-`make signoff RECORD=1` on a clean clone rebuild it.
+(`runs/closure.rst`, Release run of 1.0.1). Release 1.0.1 rebuilds with `git checkout 8480016` and `make
+signoff RECORD=1` on a clean clone (about 2 h 15 min on this machine's 15
+cores); its ECO script and revision B patch are kept in
+`archive/release_1_0_1/`.
 
-| figure (base, sign-off) | release 1.0 | release 1.0.1 |
-|---|---|---|
-| setup at slow, hold at fast | +0.238 ns, +0.034 ns | +0.026 ns, +0.035 ns |
-| power, sustained workload | 79.9 mW | 79.7 mW |
-| IR drop, `VSS` and `VDD` | 0.107%, 0.079% | 0.103%, 0.063% |
-| register clock-pin slew at typ, worst | 69 ps | 98.8 ps |
-| port skew on `clk` at slow | 0.097 ns | 0.146 ns |
-| synthesized cells, final cell area | 47,243, 1,020,326 um2 | 49,510, 1,029,770 um2 |
+**Release 1.0 is commit 374ec16.** Its release run signed off both
+revisions (base 30 checks passed, revision B 31), and `signoff run
+--release` gave SIGNOFF PASS for both (`runs/closure.rst`, Release run). It
+has the configuration request fault that 1.0.1 mends, and both status
+faults. It rebuilds with `git checkout 374ec16` and `make signoff RECORD=1`;
+its ECO and revision B scripts are kept in `archive/release_1_0/`.
+
+| figure (base, sign-off) | release 1.0 | release 1.0.1 | current layout (not released) |
+|---|---|---|---|
+| setup at slow, worst hold | +0.238 ns, +0.034 ns | +0.026 ns, +0.035 ns | +0.040 ns, +0.032 ns |
+| power, sustained workload | 79.9 mW | 79.7 mW | 79.7 mW |
+| IR drop, `VSS` and `VDD` | 0.107%, 0.079% | 0.103%, 0.063% | 0.077%, 0.082% |
+| register clock-pin slew at typ, worst | 69 ps | 98.8 ps | 69.5 ps |
+| port skew on `clk` at slow | 0.097 ns | 0.146 ns | 0.133 ns |
+| synthesized cells, final cell area | 47,243, 1,020,326 um2 | 49,510, 1,029,770 um2 | 49,269, 1,027,767 um2 |
 
 The clock-tree flow of the release 1.1 trials (`sg13g2_buf_16` trunks on
 Metal4 and Metal5, the `clk` tree balanced again on sign-off's extraction in
@@ -107,100 +107,98 @@ in `runs/release_1_1.rst`.
 
 ## Status
 
-Closed: release 1.0.1 (8480016), the current layout with the configuration
-request fix: both revisions signed off in its release run with the own
-checks, the layer XOR, the hand-off SDC check and the release bars. Release
-1.0 (374ec16) stays closed as it was. Open: the two status hazards found by
-simulation, and the items below. `signoff/pending` is empty. The figures
-below come from the release run of 1.0.1 at 8480016, which repeated those of
-the closing run of the same day (base built at commit 7efb561, revision B
-made at 0f55f2a).
+Closed: the two status faults, mended in the RTL (6320737) and shown by the
+reset sweeps of the bench runs `resets_core` and `resets_ring`, which fail
+on release 1.0.1's RTL and pass in both revisions; the current layout, with
+the base signed off at 0bdfcdb and revision B at 25b1342 in the closing run,
+with the own checks, the layer XOR and the hand-off SDC checks. Releases
+1.0.1 (8480016) and 1.0 (374ec16) stay closed as they were. Open: a release
+of the current layout, and the items below. `signoff/pending` is empty. The
+figures below come from the closing run of the current layout (base
+signed off at 0bdfcdb, revision B at 25b1342); no commit after 25b1342
+changes the RTL, the bench, the constraints or the flow.
 
 ## Targets and measured results
 
-Figures name the run that made them. "The closing run" is the run of 27
-December recorded in `runs/closure.rst` (Layout after the configuration
-request fix), with the base built at commit 7efb561 and revision B signed
-off at 8480016. The release run of 1.0.1 (a clean `make signoff RECORD=1`
-at 8480016, same record) repeated every sign-off figure of both revisions
-and built the same GDS, so the figures below are the release's as well; the
-rows of `runs/signoff.csv` are the ones both runs wrote. Release 1.0's
-figures are in the same record (Release run) and in the release table above.
+Figures name the run that made them. "The closing run" is the closing run
+of the layout with the transfer tags on 27 December, recorded in
+`runs/closure.rst` (Layout with the transfer tags): the base built with the
+flow of commit 9d30338 (RTL of 6320737), signed off at 0bdfcdb, and revision
+B made at d67227a and signed off at 25b1342. Its rows of `runs/signoff.csv`
+are the ones that run wrote. Release 1.0.1's figures are in the release
+table above and in the same record (Release run of 1.0.1).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, func | 8.333 ns at slow with 250 ps setup uncertainty and 5% OCV, hold at slow, typical and fast | setup +0.026 ns at slow, +1.347 typ, +1.820 fast; hold +0.104, +0.065, +0.035 ns; 79.7 mW on the sustained workload | sign-off, closing run |
-| scan shift | 40 ns | setup met (+17.5 ns at slow); hold +0.104 ns slow, +0.065 typ, +0.035 fast | sign-off, closing run |
-| clock trees | register arrivals within 0.35 ns at slow, SRAM clock pins 0.3 to 0.5 ns ahead, port skew, clock slew | every clock item passes (port skew 0.146 ns on `clk` at slow, clock slew 98.8 ps at typ); SRAM pins 0.356 to 0.434 ns ahead at the tree; routed `clk` register arrivals 2.392 to 3.063 ns at slow (0.671 ns; 1st to 99th percentile 2.420 to 2.868 ns), over the 0.35 ns aim | sign-off, tree log and `scripts/clock_spread.tcl` on sign-off's slow extraction, closing run |
+| core clock, func | 8.333 ns at slow with 250 ps setup uncertainty and 5% OCV, hold at slow, typical and fast | setup +0.040 ns at slow, +1.356 typ, +1.808 fast; hold +0.136, +0.085, +0.041 ns; 79.7 mW on the sustained workload | sign-off, closing run |
+| scan shift | 40 ns | setup met (+17.5 ns at slow); hold +0.136 ns slow, +0.082 typ, +0.032 fast | sign-off, closing run |
+| clock trees | register arrivals within 0.35 ns at slow, SRAM clock pins 0.3 to 0.5 ns ahead, port skew, clock slew | every clock item passes (port skew 0.133 ns on `clk` at slow, clock slew 69.5 ps at typ); SRAM pins 0.373 to 0.511 ns ahead at the tree; routed `clk` register arrivals 2.552 to 3.258 ns at slow (0.706 ns), over the 0.35 ns aim | sign-off, tree log and `scripts/clock_spread.tcl` on sign-off's slow extraction, closing run |
 | group rate | at most 80 cycles a group | 80 cycles | sign-off bench, closing run |
-| cells | about 33,000 placed | 63,133 standard cells after the tree, 6,947 tie cells shared away; 1,029,770 um2 of cells at the end. The planned size was corrected at trial synthesis (`runs/trial_synthesis.rst`): the netlist holds 49,510 cells with two MAC lanes, because each multiplier maps to about twice the cells that the plan assumed in this kit, which has no full-adder cell. One lane would save about 10,000 cells but halve the throughput (160 cycles a group against the required 80), so it was not taken | flow log and sign-off, closing run |
-| outline | about 2:1 at 52% starting utilization | core 2819.04 x 1409.94 um (aspect 1.999), 52.1%; die 2838.24 x 1432.62 um | `make check-layout`, closing run |
-| spare cells | about 3% of cell area, every cell within 100 um of a cluster | 165 clusters, 3.11% of the final cell area, farthest cell 84.0 um | `make check-layout`, closing run |
+| cells | about 33,000 placed | 63,127 standard cells after the tree, 6,956 tie cells shared away; 1,027,767 um2 of cells at the end. The planned size was corrected at trial synthesis (`runs/trial_synthesis.rst`): the netlist holds 49,269 cells with two MAC lanes, because each multiplier maps to about twice the cells that the plan assumed in this kit, which has no full-adder cell. One lane would save about 10,000 cells but halve the throughput (160 cycles a group against the required 80), so it was not taken | flow log and sign-off, closing run |
+| outline | about 2:1 at 52% starting utilization | core 2819.04 x 1409.94 um (aspect 1.999), 52.2%; die 2838.24 x 1432.62 um | `make check-layout`, closing run |
+| spare cells | about 3% of cell area, every cell within 100 um of a cluster | 165 clusters, 3.12% of the final cell area, farthest cell 86.8 um | `make check-layout`, closing run |
 | routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | routing check passes | sign-off, closing run |
-| static IR drop | 3% per rail | 0.103% on VSS (1.23 mV), 0.063% on VDD | sign-off, closing run |
+| static IR drop | 3% per rail | 0.077% on VSS (0.92 mV), 0.082% on VDD (0.98 mV) | sign-off, closing run |
 | DRC, LVS, antennas | clean | DRC, LVS, antennas and routing pass | sign-off, closing run |
-| mutants | 85% of 30 and 70% of 20 | pass, with five survivors (Open items) | sign-off, closing run |
-| coverage | 90% lines and branches | pass | sign-off, closing run |
-| revision B | spare cells only, under 30 gates a change, no cell added, moved or removed, layers through Cont unchanged | 21 spare cells (16, 2 and 3 a change); no layer outside the metal stack changed (layer XOR); 0 cells added, moved or removed, `frozen` 12 of 12; setup +0.026 ns at slow, hold +0.035 ns at fast, 79.7 mW, as the base | sign-off of `sense_respin` and `make check-xor`, closing run |
+| mutants | 85% of 30 and 70% of 20 | 26 of 30 and 19 of 20, with five survivors (Open items) | sign-off, closing run |
+| coverage | 90% lines and branches | 99.51% and 99.21% | sign-off, closing run |
+| revision B | spare cells only, under 30 gates a change, no cell added, moved or removed, layers through Cont unchanged | 22 spare cells (17 rounding, of them one buffer for an antenna fault, 2 and 3 status); no layer outside the metal stack changed (layer XOR); 0 cells added, moved or removed, `frozen` 12 of 12; setup +0.040 ns at slow, hold +0.032 ns (shift, fast), 79.7 mW, within 0.4 ps and 0.02 mW of the base | sign-off of `sense_respin` and `make check-xor`, closing run |
 | pixel accuracy | stated in the plan | largest error of a part (real or imaginary) seen for condition numbers from 10 to 30 at R = 4: 1.35 LSB of Q4.12 with seed 1, 1.450 with seed 2 and 1.455 with seed 4; a measured figure, not a derived bound | `python3 model/accuracy.py --columns 1000 --seed N` |
 
 ## Open items
 
-- A core reset shorter than two `ring_clk` cycles that falls in a
-  configuration transfer can let a later `STATUS` read return a word from
-  before the reset. The core takes the transfer again after the reset and
-  acknowledges it twice, and the ring side takes the second acknowledge
-  for its next transfer. A simulation of `sense_regs` and `sense_ring` with
-  random ring traffic and 4-cycle core resets showed such reads at every
-  `ring_clk` period tried from 8.33 to 200 ns, with the RTL of release 1.0
-  as well as the current one. The interface states it. Mending it (for
-  example, the core holding its acknowledge low after a reset until it has
-  seen the ring side's request fall) changes the RTL and needs a layout
-  run.
-- After a ring reset, a status word that the core loaded before it took
-  the reset-values transfer is accepted when the core's transfer count was
-  already 1, so a `STATUS` read can return status from before the ring
-  reset (seen in the same simulation). The interface states it; it is not
-  mended.
-- Routed `clk` register arrivals spread 0.671 ns at slow (2.392 to 3.063
-  ns on sign-off's extraction, 0.448 ns from the 1st to the 99th
-  percentile), against the aim of 0.35 ns; sign-off's clock checks pass.
-  The latest registers are the loader FIFO's behind the 16 clock-net
-  buffers of the ECO, whose long leaf wires now end at one buffer input.
-- Placed setup of this netlist is -0.213 ns at slow with ideal clocks. CI
-  prints placed timing and does not fail on it; the tree stage repairs
-  setup to +0.229 ns on placement estimates and the ECO to +0.026 ns on
-  sign-off's extraction.
-- Five mutants survive the testbench, within the bars. Applied by hand to
-  a copy of the RTL, none changed any output port in the bench's runs or in
-  a random stress run, and no behaviour of the interface that they break
-  was found, so no test was added (`runs/mutant_survivors.rst`).
+- No release has been made of this layout. Release 1.0.1 (8480016) is the
+  last release, and it has both status faults that this layout mends
+  (Release). A release run, `make signoff RECORD=1` on a clean clone of a
+  commit of this layout followed by `signoff run --release`, has not been
+  made.
+- Routed `clk` register arrivals spread 0.706 ns (2.552 to 3.258 ns) at slow on sign-off's
+  extraction, against the plan's aim of 0.35 ns; sign-off's clock checks
+  pass. The tree stage put 906 delay buffers on 797 early leaves to bring
+  them within 0.25 ns of the latest leaf (3.150 ns), against 157 buffers in
+  1.0.1's layout.
+- Setup margin at slow is +0.040 ns, against release 1.0's +0.238 ns. The ECO repairs setup on sign-off's
+  extraction with no margin (`repair_timing -setup_margin 0.0` in
+  `flow/eco.tcl`), so it stops just above zero once the earlier stages leave
+  a miss there; the slack is measured after sign-off's 250 ps setup
+  uncertainty.
+- Placed timing of this netlist with ideal clocks at slow is setup +0.167
+  ns and hold -0.498 ns (CI's placement report at d67227a). CI prints
+  placed timing and does not fail on it; hold is repaired after the tree.
+- The whitening handshake takes the same transfer tags as the configuration
+  transfer, by reasoning: no bench case was found that fails on the RTL
+  before the tags (`reset_core_whiten` passes on it).
+- The ECO's shift hold repair of output ports (`flow/eco.tcl`) was written
+  for 35 `m_axis` misses that came from a wrong reference pin; with the pin
+  chosen as sign-off chooses it, this layout had no port miss, so that path
+  has not changed a layout that sign-off judged.
+- Five mutants survive the testbench, within the bars
+  (`runs/mutant_survivors.rst`). Four are those of release 1.0.1, for which
+  no behaviour of the interface that they break was found; the fifth (13)
+  changes one value of the whitening tag, which a zero-delay simulation
+  cannot tell apart. No test was added for them.
 - The stock repair at global route was not seen to stop again on this
   design; the mechanism given for DRT-9419 in `runs/closure.rst` is read
   from the message and the code path.
 - After tie sharing, tied pins stand up to 40 um from their tie (FLW-0980
   of the placement stage).
-- Setup margin at slow is +0.026 ns in release 1.0.1 against release
-  1.0's +0.238 ns. The ECO repairs setup on sign-off's extraction with no
-  margin (`repair_timing -setup_margin 0.0` in `flow/eco.tcl`), so it stops
-  just above zero once the earlier stages leave a miss there; the slack is
-  measured after sign-off's 250 ps setup uncertainty.
-- The `duplicates` tool pairs `archive/release_1_0/` with `flow/eco.tcl`
-  and `flow/respin.tcl` (copies kept on purpose) and `flow/post_cts.tcl`
-  with `flow/clock_tree.tcl` (shared procedures not yet merged).
+- The `duplicates` tool pairs `archive/` with `flow/eco.tcl` and
+  `flow/respin.tcl` (copies kept on purpose), `flow/post_cts.tcl` with
+  `flow/clock_tree.tcl` (shared procedures not yet merged), the two ways of
+  building the status read in `flow/respin.tcl`, and a few lines of the new
+  reset tasks in `tb/sense_tb.sv`; none is merged.
 
 ## What sign-off left out
 
 Sign-off passes with notes that say what a check left out or estimated.
-The base's sign-off in the closing run of 27 December gave these, and the
-release run of 1.0.1 the same:
+The base's sign-off in the closing run of the current layout gave these:
 
 - `equiv` proves the final netlist equal to the synthesized one, register by
   register, with `scan_en` and `test_mode` at 0 only, and does not compare
   the eight `scan_out` ports. The scan path is covered by the own scan shift
   simulation, not by a proof.
 - `rtl` matches the final netlist to the RTL by proof where the proof
-  closes, and over 20,000 random cycles where it does not: 449 of 21,957
+  closes, and over 20,000 random cycles where it does not: 437 of 22,044
   compare points, among them the MAC lanes' `k1_high_q` products, rest on
   simulation only.
 - `crossings` searched func mode only, takes an input that the SDC times
@@ -258,7 +256,7 @@ generator.
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `eco/` | revision B's patch to the RTL |
-| `archive/` | scripts that the current layout no longer runs, kept with the commit at which they run: release 1.0's base ECO and revision B scripts, which run at 374ec16 (`archive/README.rst`); neither the build nor CI reads them |
+| `archive/` | scripts and patches that the current layout no longer runs, kept with the commit at which they run: release 1.0's base ECO and revision B scripts, which run at 374ec16, and release 1.0.1's ECO and revision B patch, which run at 8480016 (`archive/README.rst`); neither the build nor CI reads them |
 | `tb/` | the top-level testbench, for both revisions (`+revision=B`) |
 | `model/` | the bit-exact model, the double-precision reference, the vector generator and the accuracy analysis |
 | `tests/` | generated vectors (`cases/`), the scan shift and four-state benches |
