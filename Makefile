@@ -40,8 +40,8 @@ PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/config.mk constraints/sense_func.
 REPORT_INPUTS = $(RESULTS)/3_place.odb constraints/sense_func.sdc constraints/sense_shift.sdc \
   flow/report_place.tcl flow/fastroute.tcl flow/set_rc.tcl
 CTS_INPUTS = $(RESULTS)/3_place.odb flow/config.mk constraints/sense_func.sdc flow/pre_cts.tcl flow/post_cts.tcl flow/delay_cell.tcl flow/set_rc.tcl
-ROUTE_INPUTS = $(RESULTS)/4_cts.odb flow/config.mk flow/fastroute.tcl flow/grt_repair.tcl flow/set_rc.tcl
-ECO_INPUTS = $(RESULTS)/5_4_route_pre_eco.odb flow/config.mk flow/fastroute.tcl flow/eco.tcl flow/delay_cell.tcl flow/set_rc.tcl flow/shift_hold.tcl \
+ROUTE_INPUTS = $(RESULTS)/4_cts.odb flow/config.mk flow/fastroute.tcl flow/grt_repair.tcl flow/diodes.tcl flow/set_rc.tcl
+ECO_INPUTS = $(RESULTS)/5_4_route_pre_eco.odb flow/config.mk flow/fastroute.tcl flow/eco.tcl flow/delay_cell.tcl flow/diodes.tcl flow/set_rc.tcl flow/shift_hold.tcl \
   constraints/sense_func.sdc constraints/sense_shift.sdc
 FINAL_INPUTS = $(RESULTS)/5_route.odb flow/config.mk
 
@@ -181,12 +181,12 @@ signoff:
 	$(MAKE) --no-print-directory -j 7 handoff-base BUILD=$(SIGNOFF_BUILD)
 	@status=0; \
 	{ base=0; signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j 8 $(if $(RECORD),--record) || base=1; \
-	  $(MAKE) --no-print-directory own-checks FINAL=1 CHECK_DESIGN=$(SIGNOFF_BUILD)/results/ihp-sg13g2/$(TOP)/base/6_final.odb || base=1; \
+	  $(MAKE) --no-print-directory own-checks FINAL=1 NUM_CORES=8 CHECK_DESIGN=$(SIGNOFF_BUILD)/results/ihp-sg13g2/$(TOP)/base/6_final.odb || base=1; \
 	  $(MAKE) --no-print-directory check-handoff-sdc BUILD=$(SIGNOFF_BUILD) || base=1; \
 	  exit $$base; } > $(SIGNOFF_OUT).log 2>&1 & base_job=$$!; \
 	$(MAKE) --no-print-directory respin handoff check-xor BUILD=$(SIGNOFF_BUILD) NUM_CORES=6 || status=1; \
 	signoff run signoff/$(TOP)_respin.toml --out $(SIGNOFF_OUT)_respin -j 6 $(if $(RECORD),--record) || status=1; \
-	$(MAKE) --no-print-directory own-checks FINAL=1 CHECK_DESIGN=$(SIGNOFF_BUILD)/results/ihp-sg13g2/$(TOP)/respin/6_final.odb OWN=build/own_respin \
+	$(MAKE) --no-print-directory own-checks FINAL=1 NUM_CORES=6 CHECK_DESIGN=$(SIGNOFF_BUILD)/results/ihp-sg13g2/$(TOP)/respin/6_final.odb OWN=build/own_respin \
 	  FLOORPLAN_ODB=$(SIGNOFF_BUILD)/results/ihp-sg13g2/$(TOP)/base/2_floorplan.odb || status=1; \
 	$(MAKE) --no-print-directory check-handoff-sdc BUILD=$(SIGNOFF_BUILD) SDC_REVISION=respin SDC_SIGNOFF=$(SIGNOFF_OUT)_respin \
 	  OWN=build/own_respin || status=1; \
@@ -234,7 +234,7 @@ FORCE:
 # (revision B, whose flow variant starts from the base's final database)
 CHECK_DESIGN ?=
 OWN = build/own
-.PHONY: check-scan check-x check-layout own-checks
+.PHONY: check-scan check-x check-layout check-antenna-gds check-antenna-cases own-checks
 
 check-scan:
 	SENSE_OWN=$(OWN) scripts/scan_shift_sim.sh $(CHECK_DESIGN) $(if $(BAD),--bad)
@@ -248,8 +248,25 @@ check-layout:
 	  $(if $(FLOORPLAN_ODB),SENSE_FLOORPLAN_ODB=$(FLOORPLAN_ODB)) \
 	  timeout 3600 $(OPENROAD) scripts/measure_layout.tcl
 
+# the antenna rules on the GDS of CHECK_DESIGN (a database names the GDS beside it), with the
+# SRAMs' own wires and gates and a diode counted only from the metal that joins it
+check-antenna-gds:
+	SENSE_OWN=$(OWN) NUM_CORES=$(NUM_CORES) scripts/antenna_gds.sh $(CHECK_DESIGN) $(if $(BAD),--bad)
+
+# the same check on the generated layouts of tests/cases/antenna: a gate with 100 um2 of Metal1
+# fails with no diode and with a diode that only Metal2 joins, and passes with one on Metal1
+ANTENNA_CASES = $(WORK)/antenna_cases
+check-antenna-cases:
+	klayout -b -r tests/cases/antenna/make_cases.py -rd out=$(ANTENNA_CASES)
+	@status=0; for entry in unprotected:1 diode_above:1 protected:0; do \
+	  name=$${entry%:*}; expected=$${entry#*:}; \
+	  got=0; SENSE_OWN=$(ANTENNA_CASES)/$$name NUM_CORES=2 scripts/antenna_gds.sh $(ANTENNA_CASES)/$$name.gds --top antenna_case || got=$$?; \
+	  if [ $$got != $$expected ]; then echo "antenna case $$name: exit $$got, expected $$expected"; status=1; fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "ANTENNA CASES PASS"; else echo "ANTENNA CASES FAIL"; fi; exit $$status
+
 own-checks:
-	@status=0; for check in check-scan check-x check-layout; do $(MAKE) --no-print-directory $$check OWN=$(OWN) || status=1; done; exit $$status
+	@status=0; for check in check-scan check-x check-layout check-antenna-gds; do $(MAKE) --no-print-directory $$check OWN=$(OWN) || status=1; done; exit $$status
 
 # the unknown check takes seconds, so every landing runs it on the placed design; the scan
 # shift takes over two minutes and is left to own-checks
@@ -268,7 +285,7 @@ ci-function:
 ci:
 	@mkdir -p $(CI_OUT)
 	@passed=0; failed=0; \
-	for step in ci-function ci-place check-crossing; do \
+	for step in ci-function ci-place check-crossing check-antenna-cases; do \
 	  if $(MAKE) --no-print-directory $$step NUM_CORES=8; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "CI step $$step failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0

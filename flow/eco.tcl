@@ -421,6 +421,10 @@ proc reroute_changes {old_nets old_insts label} {
   }
 }
 
+# a pin at an SRAM's edge that a repair moved onto a new net takes its diode along, and a new
+# load of an SRAM output gets one (flow/diodes.tcl)
+source $::env(SENSE_FLOW)/diodes.tcl
+sense_antenna_diodes
 reroute_changes $old_nets $old_insts "repair"
 
 utl::info FLW 986 "ECO round $round: [drt::detailed_route_num_drvs] router violations after detailed route"

@@ -16,7 +16,10 @@ proc grt_summary {label} {
     [sta::max_capacitance_violation_count] $cells]
 }
 
+# each reroute first gives the diodes of flow/diodes.tcl to the pins that the last repair moved
+# or made
 proc grt_reroute {report} {
+  sense_antenna_diodes
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$report
@@ -24,11 +27,17 @@ proc grt_reroute {report} {
 }
 
 set start [clock seconds]
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_pre_repair.rpt
-
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# Antenna diodes beside the SRAMs' pins go in before the first route and the repairs, so that the
+# repairs count them: timing counts a diode as a load, and a fanout tree into byte-mask pins had
+# 16 loads once they had their diodes.
+source $::env(SENSE_FLOW)/diodes.tcl
+sense_antenna_diodes
+detailed_placement
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_pre_repair.rpt
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
