@@ -262,6 +262,34 @@ if {$routed == 0} {
     $routed [expr {[llength $above] ? [join $above {, }] : "none"}] [llength $straps]]
 }
 
+# antenna diodes at the SRAMs' pins (flow/diodes.tcl): a measure, the verdict on antennas is the
+# GDS check's (scripts/antenna_gds.sh)
+source $root/flow/diodes.tcl
+set dbu [$block getDbUnitsPerMicron]
+set with 0
+set without {}
+set farthest 0.0
+set farthest_pin ""
+foreach target [sense_diode_targets $block] {
+  set iterm [lindex $target 0]
+  set diode [$block findInst [sense_diode_name $iterm]]
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {$diode eq "NULL" || [[$diode findITerm A] getNet] ne [$iterm getNet]} {
+    lappend without $pin_name
+    continue
+  }
+  incr with
+  set pin [$iterm getBBox]
+  set box [$diode getBBox]
+  set dx [expr {max(0, max([$box xMin] - [$pin xMax], [$pin xMin] - [$box xMax]))}]
+  set dy [expr {max(0, max([$box yMin] - [$pin yMax], [$pin yMin] - [$box yMax]))}]
+  set distance [expr {($dx + $dy) / double($dbu)}]
+  if {$distance > $farthest} { set farthest $distance; set farthest_pin $pin_name }
+}
+puts [format "  %-22s %-11s %d pins with their own diode, %d without%s; farthest diode %.1f um from its pin (%s)" \
+  "SRAM pin diodes" measured $with [llength $without] \
+  [expr {[llength $without] ? " ([join [lrange $without 0 4] {, }])" : ""}] $farthest $farthest_pin]
+
 # clock tree figures, one session for each corner and mode
 set tree 0
 foreach inst [$block getInsts] {
