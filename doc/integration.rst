@@ -7,7 +7,11 @@ outline, pins and supply grid. The chip sees the block through the views
 that ``make handoff`` writes (see Hand-off views). Figures below that come
 from a layout name the run that measured them: mostly the closing run of the
 layout with the transfer tags (27 December, flow of commit 9d30338,
-``runs/closure.rst``). That layout has not been released; release 1.0.1
+``runs/closure.rst``). The current layout adds an antenna diode beside each
+SRAM pin (28 December, flow of 629bc95); its sign-off figures are in the
+README and ``runs/closure.rst`` (Layout with the SRAM pin diodes), and the
+figures below that name the earlier run were not measured again on it. Neither
+layout has been released; release 1.0.1
 (commit 8480016) is the last release, and its views differ (see Open
 items).
 

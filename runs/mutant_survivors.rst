@@ -37,6 +37,14 @@ whitening writes: the write after the release ends while its factor is in
 use. Survivor 97 below (``mix_valid`` of lane 1 without a reset) is caught
 by the core reset sweeps.
 
+In revision B's sign-off of the layout with the SRAM pin diodes (dfb4dee,
+``signoff run signoff/sense_respin.toml``, 28 December) the check passes
+with 26 of 30 and 18 of 20 (one more proved equivalent), and a sixth mutant
+survives there: 98 (control), ``u_gather.g_lane[1].u_lane.mix_valid`` never
+reset (``sense_mac_lane.sv:59`` of the patched copy), the mutant that the
+core reset sweeps catch on the base. Why the sweeps of revision B's bench
+runs miss it was not looked into, and no test was added for it.
+
 The table below is the record of release 1.0.1's RTL (bench of 503827c).
 
 

@@ -8,6 +8,70 @@ synthesizes the copy as the reference of the equivalence check, and runs
 ``flow/respin.tcl`` on the base's final database as the fill stage of the
 flow variant ``respin``, followed by the stock report and GDS steps.
 
+Revision B of the layout with the SRAM pin diodes
+-------------------------------------------------
+
+The base is the layout with an antenna diode beside each SRAM pin
+(``runs/closure.rst``, Layout with the SRAM pin diodes). Revision B on it was
+made in the clean clone of that closing run (``/work/closing8``, 28
+December) at commit 5ce07ea, whose flow and patch are those of 629bc95:
+``make respin handoff check-xor BUILD=build/route NUM_CORES=6`` (09:27 to
+09:48) and ``make views-respin``, whose views are committed in dfb4dee. The
+diodes are the base's and stay as they are: a metal-only change adds none.
+
+.. code-block:: text
+
+   [INFO FLW-1010] spare_135_flop_0 joins the chain between u_gather.ctx_tag\[29\]$_DFF_P_ and u_loader.half_tag\[0\]\[13\]$_DFF_P_, 33.0 um from the one to the other through it, clock leaf clknet_leaf_300_core_clk_regs
+   [INFO FLW-1020] STATUS read of bit 1: decode _40102_, acceptance NOT net26721, in front of u_ring.ring_out_data\[1\]$_DFF_P_
+   [INFO FLW-1012] 21 spare cells used, 78 nets touched
+   [INFO FLW-1015] 0 router violations after detailed route
+   [INFO ANT-0002] Found 0 net violations.
+
+The rounding change takes a NOR and a mux in each of spare_1, spare_16 to
+spare_19 and spare_35 to spare_37 (16 gates); the pivot-fault bit takes
+spare_135_flop_0 and spare_135_mux on the core side and spare_150_mux,
+spare_150_nor and spare_150_inverter on the ring side: 21 spare cells. The
+reroute left no antenna fault for ``check_antennas``, so no spare buffer was
+taken for one. ``handoff/xor.txt`` of the same build:
+
+.. code-block:: text
+
+   XOR PASS: no layer outside the metal stack differs; metal and via layers changed: Metal1.drawing 116, Metal2.drawing 535, Via1.drawing 232, Via2.drawing 553, Metal3.drawing 273, Via3.drawing 60, Metal4.drawing 40, Via4.drawing 17, Metal5.drawing 8
+
+``make check-xor BAD=1`` was not run on this build.
+
+Sign-off at dfb4dee in the same clone, ``signoff run
+signoff/sense_respin.toml --out build/signoff_respin -j 6 --record``
+(09:50 to 10:52), with the base's final database of the same build as
+``[frozen] start`` and the views of dfb4dee compared by ``rebuilt``, then the
+own checks (6 threads) and the hand-off SDC check:
+
+.. code-block:: text
+
+   SIGNOFF PASS sense_respin: 31 passed; not applicable: levels, faults, record
+   figures: bench_group_cycles=80 synth_cells=48751 die_area_um2=4.0661e+06 core_area_um2=3.9747e+06 cell_area_um2=1.0478e+06 wire_length_um=3.923e+06 power_mw=79.722 period_ns=8.333 setup_slack_ns=0.19415 hold_slack_ns=0.028913 timed_endpoints=28962 exceptions=10 excepted_endpoints=290 max_delays_ns=8.333
+   PASS  antenna      1 of 1 items passed, 386 s
+   PASS  frozen       12 of 12 items passed, 603 s
+   PASS  mutants      2 of 2 items passed, 2956 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SCAN SHIFT PASS: 8 chains, 1072 shift cycles
+   XCHECK PASS: 8 control outputs known on every edge for 300 ring_clk cycles after reset
+   MEASURE LAYOUT PASS: every item
+   deck ran in 1276 s
+   ANTENNA GDS PASS: no gate over a limit
+   HANDOFF SDC PASS: 24 port slacks within 0.05 ns of sign-off's
+
+``frozen`` found no change beyond its allowances in each of its twelve
+items, and the goals ``cells_added``, ``cells_moved`` and ``cells_removed``
+read 0. Setup at slow (+0.1942 ns) and the worst hold (+0.0289 ns, shift,
+fast) are within 0.3 ps of the base's (+0.1942, +0.0292 ns); power 79.72 mW
+against the base's 79.71; IR drop 0.077% on ``VSS`` and 0.080% on ``VDD``;
+clock slew 73.0 ps at typ; port skew on ``clk`` at slow 0.159 ns. The run
+wrote revision B's rows of ``runs/signoff.csv``. Mutants: 26 of 30 caught in
+all and 18 of 20 in control (one more proved equivalent). Revision B has a
+sixth survivor that the base does not: 98, ``u_gather.g_lane[1].u_lane.mix_valid``
+never reset (``runs/mutant_survivors.rst``).
+
 Revision B of the layout with the transfer tags
 -----------------------------------------------
 

@@ -441,3 +441,12 @@ or, for the ECO, the flow's STA on sign-off's extraction.
      - 0 router violations; DRC passes
      - 63,127 after the tree
      - 1,027,767 final (sign-off)
+   * - closing run of the layout with the SRAM pin diodes, a clean clone of 65f642d with the flow of 629bc95 from the tree on (14 threads, ``runs/closure.rst``)
+     - 6_final; base SIGNOFF PASS at 5ce07ea; revision B made at 5ce07ea
+     - +0.194 (ECO, sign-off's extraction, slow)
+     - 0
+     - +0.043 (ECO, fast)
+     - 0
+     - 0 router violations; DRC passes; antenna check on the GDS passes
+     - 63,127 after the tree, 3,422 SRAM pin diodes added at global route
+     - 1,047,785 final (sign-off)

@@ -14,8 +14,8 @@ OpenROAD-flow-scripts at 120 MHz.
 ![routed layout](doc/layout.png)
 
 The picture is the final GDS of the base in the closing run of the layout
-with the transfer tags (27 December, flow of commit 9d30338, `make picture`;
-`runs/closure.rst`, Layout with the transfer tags). It shows the
+with the SRAM pin diodes (28 December, flow of commit 629bc95, `make
+picture`; `runs/closure.rst`, Layout with the SRAM pin diodes). It shows the
 sensitivity banks along the north and south edges, the whitening and
 reorder macros at their east ends, and the four aliased banks in one column
 in the west, each pin edge facing one of its two channels.
@@ -29,18 +29,18 @@ pictures`, arrivals on sign-off's slow extraction). The placement shows the
 solver in the south half east of the aliased banks, the two MAC lanes north
 of it reaching the whitening memory, the loader in the channel between
 aliased banks 1 and 3, and the 165 spare clusters spread over the core. The
-tree picture gives each tree cell's clock arrival at slow, from 0.62 ns at
-the mux to 3.258 ns at the latest register, with the 906 delay buffers of
+tree picture gives each tree cell's clock arrival at slow, from 0.67 ns at
+the mux to 3.303 ns at the latest register, with the 906 delay buffers of
 the early leaves and the SRAM taps. The latest registers are those west of
 aliased bank 0, on long leaf wires.
 
 ## Release
 
 **Release 1.0.1 is commit 8480016**, and it is the last release. The
-current layout, built again from the RTL with the transfer tags (below), is
-signed off in both revisions but has not been released: no release run, a
-clean `make signoff RECORD=1` of one commit followed by `signoff run
---release`, has been made of it.
+current layout, built from the RTL with the transfer tags (below) with an
+antenna diode beside each SRAM pin, is signed off in both revisions but has
+not been released: no release run, a clean `make signoff RECORD=1` of one
+commit followed by `signoff run --release`, has been made of it.
 
 The current layout mends two faults of the status and configuration
 crossings that 1.0 and 1.0.1 have. A core reset of legal length that fell
@@ -56,22 +56,28 @@ and a status word whose handshake crosses a ring reset is dropped
 handshake takes the same tags. The bench runs `resets_core` and
 `resets_ring` sweep both resets over the transfers and fail on 1.0.1's RTL.
 
+The GDS of the layout before it broke the antenna rule at three SRAM
+address pins (ratios up to 260 against the LEF's 200), counted with the
+metal and gates inside the SRAMs and with a diode or driver protecting only
+the metal that joins it; sign-off's `antenna` and `drc` checks do not count
+so and passed it. From 629bc95 the flow puts an `sg13g2_antennanp` of its
+own beside each of the 2,814 SRAM signal inputs and each of the 608 gate
+inputs that an SRAM output drives, before global route
+(`flow/diodes.tcl`), and the own check `make check-antenna-gds` judges the
+GDS by that count (Open items, `signoff/pending`).
+
 The current layout was built in its closing run (`runs/closure.rst`,
-Layout with the transfer tags): a clean clone of 6320737 with the flow on
-14 threads, an empty `HOME` and the locked limits beside it, from 18:37 on
-27 December. Faults of the ECO and of revision B met on the way were fixed,
-committed and checked out in the same clone before the stage that uses
-them ran again: the ECO's shift hold timing reads the SDC after sign-off's
-parasitics (38c92ed), counts antenna faults as a miss and repairs them with
-a margin (9d30338), and can mend an output port (24cd028, ae0dfe4);
-revision B finds the read acceptance on this netlist (f580c69, 2a35a5f) and
-moves a faulty net's spare loads to a spare buffer (d67227a). No full `make
-signoff` has run at one commit of this layout.
+Layout with the SRAM pin diodes): a clean clone of 65f642d with the flow
+on 14 threads and an empty `HOME` from 07:13 on 28 December, through the
+tree with the flow that the diodes leave unchanged and from global route on
+with that of 629bc95; both revisions' views were committed in the clone
+before their sign-offs. No full `make signoff` has run at one commit of
+this layout.
 
 | revision | what it is | sign-off | own checks |
 |---|---|---|---|
-| A, the base | the RTL of 6320737, the flow of 9d30338 | **SIGNOFF PASS** at 0bdfcdb, 30 checks passed, the committed views compared by `rebuilt`; frozen, levels, faults and record not applicable | scan shift through all 8 chains (1071 cycles), four-state reset check, layout measures, hand-off SDC check (24 port slacks within 0.05 ns of sign-off's): pass |
-| B, the metal-only respin | the base's database with the patch in `eco/` put in by 22 spare cells at d67227a, no cell added, moved or removed | **SIGNOFF PASS** at 25b1342, 31 checks passed, `frozen` 12 of 12, goals of no cell added, moved or removed met, the committed views compared by `rebuilt`; levels, faults and record not applicable | scan shift through all 8 chains (chain 2 with the pivot-fault flop, 816 registers; 1072 cycles), four-state reset check, layout measures, hand-off SDC check, layer XOR through Cont: pass |
+| A, the base | the RTL of 6320737, the flow of 629bc95 | **SIGNOFF PASS** at 5ce07ea, 30 checks passed, the committed views compared by `rebuilt`; frozen, levels, faults and record not applicable | scan shift through all 8 chains (1071 cycles), four-state reset check, layout measures, antenna check on the GDS, hand-off SDC check (24 port slacks within 0.05 ns of sign-off's): pass |
+| B, the metal-only respin | the base's database with the patch in `eco/` put in by 21 spare cells at 5ce07ea, no cell added, moved or removed | **SIGNOFF PASS** at dfb4dee, 31 checks passed, `frozen` 12 of 12, goals of no cell added, moved or removed met, the committed views compared by `rebuilt`; levels, faults and record not applicable | scan shift through all 8 chains (chain 2 with the pivot-fault flop; 1072 cycles), four-state reset check, layout measures, antenna check on the GDS, hand-off SDC check, layer XOR through Cont: pass |
 
 **Release 1.0.1** is release 1.0's flow with the configuration request fix
 in the RTL. Its release run, `make signoff RECORD=1` on a clean clone of
@@ -92,12 +98,12 @@ its ECO and revision B scripts are kept in `archive/release_1_0/`.
 
 | figure (base, sign-off) | release 1.0 | release 1.0.1 | current layout (not released) |
 |---|---|---|---|
-| setup at slow, worst hold | +0.238 ns, +0.034 ns | +0.026 ns, +0.035 ns | +0.040 ns, +0.032 ns |
+| setup at slow, worst hold | +0.238 ns, +0.034 ns | +0.026 ns, +0.035 ns | +0.194 ns, +0.029 ns |
 | power, sustained workload | 79.9 mW | 79.7 mW | 79.7 mW |
-| IR drop, `VSS` and `VDD` | 0.107%, 0.079% | 0.103%, 0.063% | 0.077%, 0.082% |
-| register clock-pin slew at typ, worst | 69 ps | 98.8 ps | 69.5 ps |
-| port skew on `clk` at slow | 0.097 ns | 0.146 ns | 0.133 ns |
-| synthesized cells, final cell area | 47,243, 1,020,326 um2 | 49,510, 1,029,770 um2 | 49,269, 1,027,767 um2 |
+| IR drop, `VSS` and `VDD` | 0.107%, 0.079% | 0.103%, 0.063% | 0.077%, 0.080% |
+| register clock-pin slew at typ, worst | 69 ps | 98.8 ps | 73.0 ps |
+| port skew on `clk` at slow | 0.097 ns | 0.146 ns | 0.159 ns |
+| synthesized cells, final cell area | 47,243, 1,020,326 um2 | 49,510, 1,029,770 um2 | 49,269, 1,047,785 um2 (19,508 um2 of antenna cells) |
 
 The clock-tree flow of the release 1.1 trials (`sg13g2_buf_16` trunks on
 Metal4 and Metal5, the `clk` tree balanced again on sign-off's extraction in
@@ -109,40 +115,45 @@ in `runs/release_1_1.rst`.
 
 Closed: the two status faults, mended in the RTL (6320737) and shown by the
 reset sweeps of the bench runs `resets_core` and `resets_ring`, which fail
-on release 1.0.1's RTL and pass in both revisions; the current layout, with
-the base signed off at 0bdfcdb and revision B at 25b1342 in the closing run,
-with the own checks, the layer XOR and the hand-off SDC checks. Releases
-1.0.1 (8480016) and 1.0 (374ec16) stay closed as they were. Open: a release
-of the current layout, and the items below. `signoff/pending` is empty. The
-figures below come from the closing run of the current layout (base
-signed off at 0bdfcdb, revision B at 25b1342); no commit after 25b1342
-changes the RTL, the bench, the constraints or the flow.
+on release 1.0.1's RTL and pass in both revisions; the antenna faults at the
+SRAM pins, with a diode beside each SRAM pin (629bc95) and the GDS check
+passing on both revisions; the current layout, with the base signed off at
+5ce07ea and revision B at dfb4dee in the closing run, with the own checks,
+the layer XOR and the hand-off SDC checks. Releases 1.0.1 (8480016) and 1.0
+(374ec16) stay closed as they were. Open: a release of the current layout,
+and the items below. `signoff/pending` holds one row, a `tool:` row for
+antennas in the GDS, which sign-off does not see and the own check
+`make check-antenna-gds` judges. The figures below come from the closing
+run of the current layout (base signed off at 5ce07ea, revision B at
+dfb4dee); no commit after dfb4dee changes the RTL, the bench, the
+constraints, the flow or the checks.
 
 ## Targets and measured results
 
 Figures name the run that made them. "The closing run" is the closing run
-of the layout with the transfer tags on 27 December, recorded in
-`runs/closure.rst` (Layout with the transfer tags): the base built with the
-flow of commit 9d30338 (RTL of 6320737), signed off at 0bdfcdb, and revision
-B made at d67227a and signed off at 25b1342. Its rows of `runs/signoff.csv`
-are the ones that run wrote. Release 1.0.1's figures are in the release
-table above and in the same record (Release run of 1.0.1).
+of the layout with the SRAM pin diodes on 28 December, recorded in
+`runs/closure.rst` (Layout with the SRAM pin diodes) and `runs/respin.rst`:
+the base built with the flow of commit 629bc95 (RTL of 6320737), signed off
+at 5ce07ea, and revision B made at 5ce07ea and signed off at dfb4dee. Its
+rows of `runs/signoff.csv` are the ones that run wrote. Release 1.0.1's
+figures are in the release table above and in the same record (Release run
+of 1.0.1).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, func | 8.333 ns at slow with 250 ps setup uncertainty and 5% OCV, hold at slow, typical and fast | setup +0.040 ns at slow, +1.356 typ, +1.808 fast; hold +0.136, +0.085, +0.041 ns; 79.7 mW on the sustained workload | sign-off, closing run |
-| scan shift | 40 ns | setup met (+17.5 ns at slow); hold +0.136 ns slow, +0.082 typ, +0.032 fast | sign-off, closing run |
-| clock trees | register arrivals within 0.35 ns at slow, SRAM clock pins 0.3 to 0.5 ns ahead, port skew, clock slew | every clock item passes (port skew 0.133 ns on `clk` at slow, clock slew 69.5 ps at typ); SRAM pins 0.373 to 0.511 ns ahead at the tree; routed `clk` register arrivals 2.552 to 3.258 ns at slow (0.706 ns), over the 0.35 ns aim | sign-off, tree log and `scripts/clock_spread.tcl` on sign-off's slow extraction, closing run |
+| core clock, func | 8.333 ns at slow with 250 ps setup uncertainty and 5% OCV, hold at slow, typical and fast | setup +0.194 ns at slow, +1.331 typ, +1.795 fast; hold +0.124, +0.078, +0.043 ns; 79.7 mW on the sustained workload | sign-off, closing run |
+| scan shift | 40 ns | setup met (+17.4 ns at slow); hold +0.124 ns slow, +0.078 typ, +0.029 fast | sign-off, closing run |
+| clock trees | register arrivals within 0.35 ns at slow, SRAM clock pins 0.3 to 0.5 ns ahead, port skew, clock slew | every clock item passes (port skew 0.159 ns on `clk` at slow, clock slew 73.0 ps at typ); SRAM pins 0.373 to 0.511 ns ahead at the tree; routed `clk` register arrivals 2.615 to 3.303 ns at slow (0.689 ns), over the 0.35 ns aim | sign-off, tree log and `scripts/clock_spread.tcl` on sign-off's slow extraction, closing run |
 | group rate | at most 80 cycles a group | 80 cycles | sign-off bench, closing run |
-| cells | about 33,000 placed | 63,127 standard cells after the tree, 6,956 tie cells shared away; 1,027,767 um2 of cells at the end. The planned size was corrected at trial synthesis (`runs/trial_synthesis.rst`): the netlist holds 49,269 cells with two MAC lanes, because each multiplier maps to about twice the cells that the plan assumed in this kit, which has no full-adder cell. One lane would save about 10,000 cells but halve the throughput (160 cycles a group against the required 80), so it was not taken | flow log and sign-off, closing run |
+| cells | about 33,000 placed | 63,127 standard cells after the tree, 6,956 tie cells shared away, 3,422 SRAM pin diodes added at global route; 67,352 placed cells and 1,047,785 um2 of cells at the end. The planned size was corrected at trial synthesis (`runs/trial_synthesis.rst`): the netlist holds 49,269 cells with two MAC lanes, because each multiplier maps to about twice the cells that the plan assumed in this kit, which has no full-adder cell. One lane would save about 10,000 cells but halve the throughput (160 cycles a group against the required 80), so it was not taken | flow log and sign-off, closing run |
 | outline | about 2:1 at 52% starting utilization | core 2819.04 x 1409.94 um (aspect 1.999), 52.2%; die 2838.24 x 1432.62 um | `make check-layout`, closing run |
-| spare cells | about 3% of cell area, every cell within 100 um of a cluster | 165 clusters, 3.12% of the final cell area, farthest cell 86.8 um | `make check-layout`, closing run |
+| spare cells | about 3% of cell area, every cell within 100 um of a cluster | 165 clusters, 3.06% of the final cell area, farthest cell 86.8 um | `make check-layout`, closing run |
 | routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | routing check passes | sign-off, closing run |
-| static IR drop | 3% per rail | 0.077% on VSS (0.92 mV), 0.082% on VDD (0.98 mV) | sign-off, closing run |
-| DRC, LVS, antennas | clean | DRC, LVS, antennas and routing pass | sign-off, closing run |
-| mutants | 85% of 30 and 70% of 20 | 26 of 30 and 19 of 20, with five survivors (Open items) | sign-off, closing run |
+| static IR drop | 3% per rail | 0.077% on VSS (0.92 mV), 0.080% on VDD (0.96 mV) | sign-off, closing run |
+| DRC, LVS, antennas | clean | DRC, LVS, antennas and routing pass; the antenna check on the GDS, with the SRAMs' own metal and a diode counted only from the metal that joins it, finds no gate over a limit in either revision | sign-off and `make check-antenna-gds`, closing run |
+| mutants | 85% of 30 and 70% of 20 | 26 of 30 and 19 of 20 on the base, with five survivors; 26 of 30 and 18 of 20 on revision B, with a sixth (Open items) | sign-off, closing run |
 | coverage | 90% lines and branches | 99.51% and 99.21% | sign-off, closing run |
-| revision B | spare cells only, under 30 gates a change, no cell added, moved or removed, layers through Cont unchanged | 22 spare cells (17 rounding, of them one buffer for an antenna fault, 2 and 3 status); no layer outside the metal stack changed (layer XOR); 0 cells added, moved or removed, `frozen` 12 of 12; setup +0.040 ns at slow, hold +0.032 ns (shift, fast), 79.7 mW, within 0.4 ps and 0.02 mW of the base | sign-off of `sense_respin` and `make check-xor`, closing run |
+| revision B | spare cells only, under 30 gates a change, no cell added, moved or removed, layers through Cont unchanged | 21 spare cells (16 rounding, 2 and 3 status); no layer outside the metal stack changed (layer XOR); 0 cells added, moved or removed, `frozen` 12 of 12; setup +0.194 ns at slow, hold +0.029 ns (shift, fast), 79.7 mW, within 0.3 ps and 0.02 mW of the base | sign-off of `sense_respin` and `make check-xor`, closing run |
 | pixel accuracy | stated in the plan | largest error of a part (real or imaginary) seen for condition numbers from 10 to 30 at R = 4: 1.35 LSB of Q4.12 with seed 1, 1.450 with seed 2 and 1.455 with seed 4; a measured figure, not a derived bound | `python3 model/accuracy.py --columns 1000 --seed N` |
 
 ## Open items
@@ -152,16 +163,17 @@ table above and in the same record (Release run of 1.0.1).
   (Release). A release run, `make signoff RECORD=1` on a clean clone of a
   commit of this layout followed by `signoff run --release`, has not been
   made.
-- Routed `clk` register arrivals spread 0.706 ns (2.552 to 3.258 ns) at slow on sign-off's
+- Routed `clk` register arrivals spread 0.689 ns (2.615 to 3.303 ns) at slow on sign-off's
   extraction, against the plan's aim of 0.35 ns; sign-off's clock checks
   pass. The tree stage put 906 delay buffers on 797 early leaves to bring
   them within 0.25 ns of the latest leaf (3.150 ns), against 157 buffers in
   1.0.1's layout.
-- Setup margin at slow is +0.040 ns, against release 1.0's +0.238 ns. The ECO repairs setup on sign-off's
-  extraction with no margin (`repair_timing -setup_margin 0.0` in
-  `flow/eco.tcl`), so it stops just above zero once the earlier stages leave
-  a miss there; the slack is measured after sign-off's 250 ps setup
-  uncertainty.
+- The ECO repairs setup on sign-off's extraction with no margin
+  (`repair_timing -setup_margin 0.0` in `flow/eco.tcl`), so it stops just
+  above zero where the earlier stages leave a miss. In this layout they
+  left none (+0.057 ns before the ECO, +0.194 ns at sign-off), against
+  +0.040 ns in the layout before the diodes; the slack is measured after
+  sign-off's 250 ps setup uncertainty.
 - Placed timing of this netlist with ideal clocks at slow is setup +0.167
   ns and hold -0.498 ns (CI's placement report at d67227a). CI prints
   placed timing and does not fail on it; hold is repaired after the tree.
@@ -172,11 +184,31 @@ table above and in the same record (Release run of 1.0.1).
   for 35 `m_axis` misses that came from a wrong reference pin; with the pin
   chosen as sign-off chooses it, this layout had no port miss, so that path
   has not changed a layout that sign-off judged.
-- Five mutants survive the testbench, within the bars
+- Antennas in the GDS are judged by the own check `make
+  check-antenna-gds`, not by sign-off, whose `antenna` check does not see
+  the SRAMs' own metal and gates and whose DRC deck counts a diode that only
+  a higher metal joins (`tool:` row in `signoff/pending`). The check was
+  seen to fail only on the generated layouts of `tests/cases/antenna/`;
+  it was not run on the layout before the diodes, whose three faults were
+  measured outside this project's runs, so it has not been seen to find
+  them. It fails at the deck's limit of 200 and reports no ratio below it,
+  so the margin of the passing nets is not known.
+- The SRAM pin diodes stand where detailed placement legalized them: 2,865
+  of 3,422 within 20 um of their pin, 30 at 50 um or more, the farthest
+  110.9 um from `u_whiten_mem.u_macro/A_DIN[3]` (`runs/closure.rst`). The
+  GDS check passes with them as they are; a diode far from its pin protects
+  only where the route joins it below the layer being etched. A metal-only
+  respin adds no diode, so a respin net into an SRAM pin counts on the
+  base's diode; no net of the 21 spare cells that revision B uses reaches
+  an SRAM pin (a reading of revision B's final database).
+- Five mutants survive the testbench on the base, within the bars
   (`runs/mutant_survivors.rst`). Four are those of release 1.0.1, for which
   no behaviour of the interface that they break was found; the fifth (13)
   changes one value of the whitening tag, which a zero-delay simulation
-  cannot tell apart. No test was added for them.
+  cannot tell apart. No test was added for them. Revision B's sign-off of
+  this layout has a sixth survivor, 98 (`mix_valid` of MAC lane 1 never
+  reset), which the base's reset sweeps catch; why revision B's runs miss
+  it was not looked into.
 - The stock repair at global route was not seen to stop again on this
   design; the mechanism given for DRT-9419 in `runs/closure.rst` is read
   from the message and the code path.
@@ -219,6 +251,12 @@ The base's sign-off in the closing run of the current layout gave these:
 - `coverage` does not count 49 points in constant functions or in code that
   constants switch off.
 - `mutants` lists five survivors (Open items).
+- `antenna` runs `check_antennas`, which sees neither the SRAMs' own wires
+  nor their gates, and the kit's antenna deck that `drc` runs counts a net as
+  protected at every layer once a diffusion joins it at any layer. Both
+  passed layouts before the SRAM pin diodes whose GDS broke the rule at SRAM
+  address pins. `signoff/pending` holds a `tool:` row for it, and the own
+  check `make check-antenna-gds` stands in on both revisions.
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off:
@@ -232,7 +270,7 @@ generator.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`; synthesis, floorplan and placement, then the placement report, which prints placed WNS, TNS and hold at slow in both modes and fails on the SDC read, `check_setup`, the supply grid and `check_placement` but not on placed timing (the clocks are still ideal, and setup and hold are repaired after the tree); `make check-floorplan` and `signoff run --early` on the placed database; and `make check-crossing` |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`; synthesis, floorplan and placement, then the placement report, which prints placed WNS, TNS and hold at slow in both modes and fails on the SDC read, `check_setup`, the supply grid and `check_placement` but not on placed timing (the clocks are still ideal, and setup and hold are repaired after the tree); `make check-floorplan` and `signoff run --early` on the placed database; `make check-crossing`; and `make check-antenna-cases` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow stages, each rebuilt when the content of its inputs changes |
 | `make signoff` | a clean build to GDS in `build/route` (14 threads) and the base's hand-off views, then side by side: `signoff run` over every check and the own checks on the base (8 threads, output in `build/signoff.log`), and revision B on it (`make respin`), the hand-off views, the layer XOR, `signoff run signoff/sense_respin.toml` and the own checks on revision B (6 threads); `RECORD=1` writes both revisions' rows of `runs/signoff.csv` |
 | `make respin` | revision B: the patched RTL in a copy, its synthesis, and the metal-only ECO on the base's final database; like the flow stages and the hand-off files, each step runs again when the content of its inputs changes, not their dates |
@@ -240,7 +278,9 @@ generator.
 | `make handoff`, `make check-xor` | GDS, LEF, Liberty per corner and mode, netlists, SPEF and SDC of both revisions in `build/.../handoff`, and the layer XOR of base against respin (`BAD=1` moves one cell and must fail) |
 | `make picture` | `doc/layout.png` from the final GDS |
 | `make check-crossing` | the configuration request crossing of `sense_regs` and `sense_ring` with either synchronizer a ring cycle late and a second core reset swept over the cycles after the capture (`runs/crossing.rst`; `BAD=1` runs a ring side that acts on the request's edge and must fail) |
-| `make own-checks` | the scan shift simulation, the four-state reset check and the layout figures |
+| `make own-checks` | the scan shift simulation, the four-state reset check, the layout figures (with the SRAM pin diodes) and the antenna check on the GDS |
+| `make check-antenna-gds` | the antenna rules on the GDS beside `CHECK_DESIGN`, with the SRAMs' own metal and gates, in a run-time copy of the kit's antenna deck in which a diode or driver protects only the metal that joins it up to the layer being etched (`scripts/antenna_gds.sh`; about 23 minutes on the full layout; `BAD=1` runs a generated gate with no diode and must fail) |
+| `make check-antenna-cases` | that check on the three generated layouts of `tests/cases/antenna/make_cases.py`: a gate under 100 um2 of Metal1 fails with no diode and with a diode that only Metal2 joins, and passes with one on Metal1 (in `make ci`) |
 | `make check-handoff-sdc` | reads each stand-alone hand-off SDC in a fresh OpenSTA session and compares its port slacks with sign-off's (`BAD=1` reads one that sources a missing file and must fail) |
 | `make check-margin`, `make test-near-limit` | the ten worst capacitance and slew ratios at slow, failing above 90% (`BAD=1` shrinks a driver and must fail); the 90% list of `flow/electrical.tcl` against OpenSTA's violators |
 | `make power-groups` | power of the sustained workload by group (tree leaves, upper tree, trims, scan flops, SRAMs, the rest) from sign-off's power table |
@@ -259,11 +299,11 @@ generator.
 | `archive/` | scripts and patches that the current layout no longer runs, kept with the commit at which they run: release 1.0's base ECO and revision B scripts, which run at 374ec16, and release 1.0.1's ECO and revision B patch, which run at 8480016 (`archive/README.rst`); neither the build nor CI reads them |
 | `tb/` | the top-level testbench, for both revisions (`+revision=B`) |
 | `model/` | the bit-exact model, the double-precision reference, the vector generator and the accuracy analysis |
-| `tests/` | generated vectors (`cases/`), the scan shift and four-state benches |
+| `tests/` | generated vectors (`cases/`), the generator of the antenna check's layouts (`cases/antenna/`), the scan shift and four-state benches |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `synth/`, `flow/` | the Yosys script, the ORFS configuration and hooks, the ECO, respin and hand-off rules |
 | `scripts/` | table and schedule generators, the project's own checks and the clock-arrival analysis |
-| `signoff/` | the sign-off configurations of both revisions and the locked limits |
+| `signoff/` | the sign-off configurations of both revisions, the locked limits and the pending list (`pending`, one `tool:` row) |
 | `doc/` | the plan, the interface, the model, the design review, integration |
 | `views/` | the committed LEF and Liberty views of both revisions (generated, `views/README.rst`) |
 | `runs/` | run records |
