@@ -4,16 +4,13 @@ SENSE block integration
 The ``sense`` block is a flat IHP SG13G2 hard macro with 14 SRAMs inside. It
 is delivered in two revisions from one layout, and both have the same
 outline, pins and supply grid. The chip sees the block through the views
-that ``make handoff`` writes (see Hand-off views). Figures below that come
-from a layout name the run that measured them: mostly the closing run of the
-layout with the transfer tags (27 December, flow of commit 9d30338,
-``runs/closure.rst``). The current layout adds an antenna diode beside each
-SRAM pin (28 December, flow of 629bc95); its sign-off figures are in the
-README and ``runs/closure.rst`` (Layout with the SRAM pin diodes), and the
-figures below that name the earlier run were not measured again on it. Neither
-layout has been released; release 1.0.1
-(commit 8480016) is the last release, and its views differ (see Open
-items).
+that ``make handoff`` writes (see Hand-off views). The figures below come
+from the layout whose views are committed: the closing run of the layout
+with an antenna diode beside each SRAM pin (28 December, flow of 629bc95,
+``runs/closure.rst``, Layout with the SRAM pin diodes), whose base views are
+in 5ce07ea and revision B's in dfb4dee. This layout has not been released;
+release 1.0.1 (commit 8480016) is the last release, and its views differ
+(see Open items).
 
 Outline and layers
 ------------------
@@ -75,7 +72,7 @@ corner along the edge.
 Within each edge the pin placer orders the pins by the cells that they
 drive or that drive them, not by name or bit, so the order and the west and
 east spans change with the netlist (the spans above are the pin centres in
-the committed LEF of the layout with the transfer tags). The LEF gives every pin's
+the committed LEF). The LEF gives every pin's
 position, and the chip's routes must be taken from it. The respin changes
 no pin.
 
@@ -108,8 +105,8 @@ crossings as ideal sources (``signoff/sense_feeds.toml``, written by
 points again and the IR check must be run again.
 
 The block's drop therefore counts only from the crossings into the block.
-In the closing run of the layout with the transfer tags it was 0.077% of
-the supply on ``VSS`` (0.92 mV) and 0.082% on ``VDD`` (0.98 mV) at 79.7 mW
+In the sign-off of the base at 5ce07ea it was 0.077% of
+the supply on ``VSS`` (0.92 mV) and 0.080% on ``VDD`` (0.96 mV) at 79.7 mW
 on the sustained workload, against the specification's 3% for each rail.
 The drop of the chip's grid up to the crossings adds to it, so if the chip
 holds the same 3% at the cells, its share up to the crossings is 3% less the
@@ -149,9 +146,9 @@ Insertion is the clock arrival at the block's registers, SRAMs left out,
 with extracted parasitics and no source latency. The Liberty views carry it
 in every arc, and the chip's tree must drive each clock pin early by the
 mean below to balance the block against its own registers. The figures were
-measured by ``make handoff`` on the base of the layout with the transfer
-tags, in its closing run of 27 December (flow of commit 9d30338,
-``handoff/base/*.log``).
+measured by ``make handoff`` on the base in the closing run of
+28 December, in the build that wrote the views of 5ce07ea
+(``handoff/base/*.log``).
 
 .. list-table::
    :header-rows: 1
@@ -167,65 +164,65 @@ tags, in its closing run of 27 December (flow of commit 9d30338,
      - ``func``
      - 6,171
      - slow
-     - 2.309
-     - 2.460
-     - 3.015
+     - 2.341
+     - 2.484
+     - 3.030
    * - ``clk``
      - ``func``
      - 6,171
      - typ
-     - 1.492
-     - 1.580
-     - 2.007
+     - 1.514
+     - 1.599
+     - 2.010
    * - ``clk``
      - ``func``
      - 6,171
      - fast
-     - 1.023
-     - 1.086
+     - 1.037
+     - 1.100
      - 1.424
    * - ``ring_clk``
      - ``func``
      - 346
      - slow
-     - 1.135
-     - 1.208
-     - 1.272
+     - 1.136
+     - 1.213
+     - 1.273
    * - ``ring_clk``
      - ``func``
      - 346
      - typ
      - 0.729
-     - 0.778
-     - 0.830
+     - 0.782
+     - 0.828
    * - ``ring_clk``
      - ``func``
      - 346
      - fast
      - 0.492
-     - 0.532
-     - 0.569
+     - 0.535
+     - 0.567
    * - ``scan_clk``
      - ``shift``
      - 6,517
      - slow
-     - 3.360
-     - 3.525
-     - 4.065
+     - 3.294
+     - 3.454
+     - 3.983
    * - ``scan_clk``
      - ``shift``
      - 6,517
      - typ
-     - 2.099
-     - 2.194
-     - 2.614
+     - 2.058
+     - 2.151
+     - 2.554
    * - ``scan_clk``
      - ``shift``
      - 6,517
      - fast
-     - 1.382
-     - 1.450
-     - 1.784
+     - 1.354
+     - 1.422
+     - 1.741
 
 The ring tree is delayed in ``shift`` only (a buffer chain on the ring
 mux's ``scan_clk`` input), so that there its registers are clocked with the
@@ -373,16 +370,16 @@ TopMetal1, and adds, moves or removes no cell.
    * - Metal1 to Metal5, Via1 to Via4
      - differ where spare cells are connected
    * - netlists, parasitics, timing views
-     - written for each revision, insertion within 3 ps
+     - written for each revision, insertion within 1 ps
 
 ``scripts/xor_layers.py`` takes the layer names from the kit's layer
 properties and the metal stack from its stream map, XORs the two GDS files
 on every layer, and prints the shapes of the difference for each. It fails
 on any difference outside the metal stack. With ``make check-xor BAD=1`` it
 compares against a copy of the respin with one logic cell moved by a site,
-and fails. On revision B of the layout with the transfer tags (closing run,
-respin at d67227a) it passed, with differences only on the layers below
-(``handoff/xor.txt``, ``runs/respin.rst``).
+and fails. On revision B made at 5ce07ea (closing run of 28 December) it
+passed, with differences only on the layers below (``handoff/xor.txt``,
+``runs/respin.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -391,32 +388,32 @@ respin at d67227a) it passed, with differences only on the layers below
      - shapes
      - area (um2)
    * - Metal1
-     - 120
-     - 1.4
+     - 116
+     - 1.5
    * - Via1
-     - 245
-     - 8.4
+     - 232
+     - 8.1
    * - Metal2
-     - 571
-     - 605.7
+     - 535
+     - 613.9
    * - Via2
-     - 556
-     - 20.1
+     - 553
+     - 19.9
    * - Metal3
-     - 280
-     - 1164.8
+     - 273
+     - 1051.2
    * - Via3
-     - 73
-     - 2.6
+     - 60
+     - 2.2
    * - Metal4
-     - 43
-     - 312.9
+     - 40
+     - 299.1
    * - Via4
-     - 16
+     - 17
      - 0.6
    * - Metal5
-     - 7
-     - 168.0
+     - 8
+     - 256.2
 
 Hand-off views
 --------------
@@ -458,9 +455,9 @@ are written without the SDC's input driver, and every arc starts from an
 ideal edge at the pin. ``make views`` copies the LEF and the timing views
 into ``views/`` for committing, where sign-off would compare them with the
 ones just built (``[[rebuilt]]``). The committed views come from the base
-and revision B of the closing run of 27 December (committed in 25e6eed and
-8480016), whose sign-off compared them with the same build, and the release
-run of 1.0.1 compared them again with its own (``views/README.rst``).
+and revision B of the closing run of 28 December (committed in 5ce07ea and
+dfb4dee), whose sign-off compared them with the same build
+(``views/README.rst``).
 
 Hand-off constraints
 --------------------
@@ -494,9 +491,12 @@ with brackets and ``$`` unescaped is not known.
 Open items
 ----------
 
-- The layout with the transfer tags, which these notes describe, has not
+- The layout with the SRAM pin diodes, which these notes describe, has not
   been released. Release 1.0.1 (commit 8480016) is the last release. Its
   insertion, drop and pins are those of its own views, and its ring node
-  has the two status faults that the current layout mends. Release 1.0.1
-  replaced release 1.0 (commit 374ec16), which also has the configuration
-  request fault.
+  has the two status faults that the current layout mends. Its layout has
+  no SRAM pin diodes, and its GDS has not been checked for antennas with
+  the SRAMs' own metal. Release 1.0.1 replaced release 1.0 (commit
+  374ec16), which also has the configuration request fault. Its layout has
+  no SRAM pin diodes, and its GDS has not been checked for antennas with
+  the SRAMs' own metal.

@@ -56,15 +56,13 @@ and a status word whose handshake crosses a ring reset is dropped
 handshake takes the same tags. The bench runs `resets_core` and
 `resets_ring` sweep both resets over the transfers and fail on 1.0.1's RTL.
 
-The GDS of the layout before it broke the antenna rule at three SRAM
-address pins (ratios up to 260 against the LEF's 200), counted with the
-metal and gates inside the SRAMs and with a diode or driver protecting only
-the metal that joins it; sign-off's `antenna` and `drc` checks do not count
-so and passed it. From 629bc95 the flow puts an `sg13g2_antennanp` of its
-own beside each of the 2,814 SRAM signal inputs and each of the 608 gate
-inputs that an SRAM output drives, before global route
-(`flow/diodes.tcl`), and the own check `make check-antenna-gds` judges the
-GDS by that count (Open items, `signoff/pending`).
+The current layout has an `sg13g2_antennanp` of its own beside each of
+the 2,814 SRAM signal inputs and each of the 608 gate inputs that an SRAM
+output drives, placed before global route (`flow/diodes.tcl`, from
+629bc95). Its GDS is judged for antennas by the own check `make
+check-antenna-gds`, which counts the metal and gates inside the SRAMs and
+lets a diode or driver protect only the metal that joins it; sign-off's
+`antenna` and `drc` checks do not count so (Open items, `signoff/pending`).
 
 The current layout was built in its closing run (`runs/closure.rst`,
 Layout with the SRAM pin diodes): a clean clone of 65f642d with the flow
@@ -87,14 +85,18 @@ and `signoff run --release` on that build gave SIGNOFF PASS for both
 (`runs/closure.rst`, Release run of 1.0.1). Release 1.0.1 rebuilds with `git checkout 8480016` and `make
 signoff RECORD=1` on a clean clone (about 2 h 15 min on this machine's 15
 cores); its ECO script and revision B patch are kept in
-`archive/release_1_0_1/`.
+`archive/release_1_0_1/`. It has both status faults. Its layout has no SRAM
+pin diodes, and its GDS has not been checked for antennas with the SRAMs'
+own metal.
 
 **Release 1.0 is commit 374ec16.** Its release run signed off both
 revisions (base 30 checks passed, revision B 31), and `signoff run
 --release` gave SIGNOFF PASS for both (`runs/closure.rst`, Release run). It
 has the configuration request fault that 1.0.1 mends, and both status
-faults. It rebuilds with `git checkout 374ec16` and `make signoff RECORD=1`;
-its ECO and revision B scripts are kept in `archive/release_1_0/`.
+faults. Its layout has no SRAM pin diodes, and its GDS has not been
+checked for antennas with the SRAMs' own metal. It rebuilds with `git
+checkout 374ec16` and `make signoff RECORD=1`; its ECO and revision B
+scripts are kept in `archive/release_1_0/`.
 
 | figure (base, sign-off) | release 1.0 | release 1.0.1 | current layout (not released) |
 |---|---|---|---|
@@ -120,7 +122,10 @@ SRAM pins, with a diode beside each SRAM pin (629bc95) and the GDS check
 passing on both revisions; the current layout, with the base signed off at
 5ce07ea and revision B at dfb4dee in the closing run, with the own checks,
 the layer XOR and the hand-off SDC checks. Releases 1.0.1 (8480016) and 1.0
-(374ec16) stay closed as they were. Open: a release of the current layout,
+(374ec16) stay as they were released: both have the two status faults, and
+1.0 also the configuration request fault; their layouts have no SRAM pin
+diodes, and their GDS has not been checked for antennas with the SRAMs' own
+metal. Open: a release of the current layout,
 and the items below. `signoff/pending` holds one row, a `tool:` row for
 antennas in the GDS, which sign-off does not see and the own check
 `make check-antenna-gds` judges. The figures below come from the closing
@@ -160,7 +165,8 @@ of 1.0.1).
 
 - No release has been made of this layout. Release 1.0.1 (8480016) is the
   last release, and it has both status faults that this layout mends
-  (Release). A release run, `make signoff RECORD=1` on a clean clone of a
+  (Release). Its layout has no SRAM pin diodes, and its GDS has not been
+  checked for antennas with the SRAMs' own metal. A release run, `make signoff RECORD=1` on a clean clone of a
   commit of this layout followed by `signoff run --release`, has not been
   made.
 - Routed `clk` register arrivals spread 0.689 ns (2.615 to 3.303 ns) at slow on sign-off's
