@@ -450,3 +450,12 @@ or, for the ECO, the flow's STA on sign-off's extraction.
      - 0 router violations; DRC passes; antenna check on the GDS passes
      - 63,127 after the tree, 3,422 SRAM pin diodes added at global route
      - 1,047,785 final (sign-off)
+   * - rebuild of the base of the layout with the SRAM pin diodes, ``make final`` on a clean clone of af1796b (14 threads, empty ``HOME``, 4,988 s; ``runs/closure.rst``), for a reading of the diode distances
+     - 6_final; ``make views-base`` equal to the committed views of 5ce07ea; not signed off
+     - +0.194 (ECO, slow)
+     - 0
+     - +0.043 (ECO, fast)
+     - 0
+     - router violation counts as the closing run's, 0 at the end
+     - 63,127 after the tree
+     - not read
